@@ -1,0 +1,559 @@
+Mondulkiro-MXU interface
+========================
+
+Mondulkiro-MXU (``mxu_cluster``) is a cluster of eight INT8 GEMM tiles with
+block scaling. Each tile holds one 128 x 128 INT8 weight matrix and computes
+either y = W x (forward pass) or y = W^T x (transposed pass) against an
+activation vector that the cluster broadcasts to all eight tiles. This document
+gives what is seen at the cluster's ports and registers. The data format and
+the arithmetic are defined in the Mondulkiro-MXU specification, section
+"Arithmetic".
+
+The tiles sit on a switched rail (VDD_TILE). Everything else in the cluster,
+including the register port, the rail sequencer and the clamps, is on the
+always-on rail (VDD_AON).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``clk_core``
+     - in
+     - core clock, 1.111 ns (900 MHz); all stream ports are on it
+   * - ``clk_fab``
+     - in
+     - fabric clock, 2.5 ns (400 MHz), asynchronous to ``clk_core``; the
+       register port is on it
+   * - ``rst_core_n``
+     - in
+     - core-domain reset, active low, asserted asynchronously, released
+       through a two-stage synchronizer on ``clk_core``
+   * - ``rst_fab_n``
+     - in
+     - fabric-domain reset, active low, asserted asynchronously, released
+       through a two-stage synchronizer on ``clk_fab``
+
+A reset of one domain alone has these effects:
+
+* ``rst_core_n`` alone clears every core-domain register of the top: the
+  stream pipelines, the power-on and run-enable state, the event flags and the
+  discard counter. The rail sequencer goes to its reset state, which is off
+  with the clamps on, the tile clocks stopped, the tile reset asserted and
+  ``rail_req`` low. The tiles therefore lose their weights. After the reset
+  ends the tiles stay off until software writes a power-on command.
+  ``act_ready`` and ``wgt_ready`` are low from the assertion of the reset
+  until the tiles are on again (and, for ``act_ready``, run is enabled). A
+  command that was in flight across the crossing when the core reset began is
+  either applied whole after the reset ends, or not at all.
+* ``rst_fab_n`` alone clears the register port and the fabric side of the
+  crossings. It leaves the core domain, the sequencer and the rail untouched.
+  A command in flight across the crossing is either applied whole or dropped
+  whole. While the fabric domain is in reset, ``ahb_hreadyout`` is low.
+
+Streams
+-------
+
+All three streams use valid/ready on ``clk_core``. A beat is transferred in a
+cycle in which both valid and ready are high. Valid, once high, must stay high
+with its payload unchanged until the beat is transferred. Ready may rise and
+fall at any time and never depends on valid in the same cycle.
+
+Activation stream (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``act_valid``
+     - in
+     - 1
+     - beat valid
+   * - ``act_ready``
+     - out
+     - 1
+     - beat accepted
+   * - ``act_data``
+     - in
+     - 128
+     - 16 INT8 elements, element e of the beat in bits [8e+7:8e]
+   * - ``act_scale``
+     - in
+     - 8
+     - E8M0 scale of the segment that the beat belongs to
+   * - ``act_pass``
+     - in
+     - 1
+     - pass direction: 0 forward (y = W x), 1 transposed (y = W^T x)
+   * - ``act_first``
+     - in
+     - 1
+     - marks the first beat of a pass
+
+The activation vector x has 128 INT8 elements in four segments of 32
+(segment s holds x[32s] to x[32s+31]) with one E8M0 scale each. A segment is
+sent as two beats: elements 0 to 15 of the segment, then elements 16 to 31.
+
+A pass is 256 beats: the four segments of x, in the order 0, 1, 2, 3, sent
+32 times over. In a forward pass, repeat r serves micro-tile row r of every
+tile's weights; in a transposed pass it serves micro-tile column r. The
+upstream sends the same x in every repeat; the cluster keeps no copy of it.
+Beat b of a pass is half (b mod 2) of segment ((b / 2) mod 4) in repeat b / 8.
+
+``act_first`` must be high on beat 0 of every pass and low on every other
+beat. The cluster counts beats, and the count, not ``act_first``, decides
+where a pass starts. A beat whose ``act_first`` disagrees with the count sets
+the event flag ``framing`` and is otherwise processed by its position.
+``act_pass`` and ``act_scale`` are sampled from the first beat of each pass
+and of each segment respectively; their values on other beats are ignored.
+
+Passes follow each other without a gap as long as the upstream keeps
+``act_valid`` high: the cluster consumes one segment every four cycles and the
+stream can deliver one every two.
+
+``act_ready`` is high only when the tiles are on, run is enabled (register
+``CTRL``) and the tiles' segment queues have room. After run is enabled, the
+cluster accepts beats and discards them until the first beat whose
+``act_first`` is high; each discarded beat increments the register
+``DISCARDS``.
+
+Weight-load stream (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``wgt_valid``
+     - in
+     - 1
+     - beat valid
+   * - ``wgt_ready``
+     - out
+     - 1
+     - beat accepted
+   * - ``wgt_data``
+     - in
+     - 128
+     - one micro-tile of weights, or the tile's 16 block scales
+   * - ``wgt_tile``
+     - in
+     - 3
+     - destination tile, 0 to 7
+   * - ``wgt_addr``
+     - in
+     - 10
+     - micro-tile coordinates {r[4:0], c[4:0]}; ignored for a scale beat
+   * - ``wgt_scale``
+     - in
+     - 1
+     - 0: weight beat; 1: scale beat
+
+A tile's weight matrix W is 128 x 128 INT8 and is divided into a 32 x 32
+grid of 4 x 4 micro-tiles. Micro-tile (r, c) holds W[4r+i][4c+j] for i, j in
+0 to 3; in a weight beat, element (i, j) is in bits [8(4i+j)+7 : 8(4i+j)] of
+``wgt_data``. W is also divided into 4 x 4 blocks of 32 x 32; block (p, q)
+holds rows 32p to 32p+31 and columns 32q to 32q+31. In a scale beat, the E8M0
+scale of block (p, q) is in bits [8(4p+q)+7 : 8(4p+q)].
+
+A weight beat replaces the whole micro-tile. A scale beat replaces all 16
+scales of the tile. Beats may come in any order; the last beat to an address
+wins.
+
+``wgt_ready`` is high only when the tiles are on and no pass is in flight. A
+pass is in flight from the transfer of its first beat until its last result
+word (all eight tiles) has been transferred on the result stream. Weights and
+scales therefore never change under a pass that has started, including one
+whose activation beats have all been accepted. A weight beat transferred in
+the same cycle as the first activation beat of a pass is written before the
+pass reads it. Weights are lost whenever the tiles power down.
+
+Result stream (east edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``res_valid``
+     - out
+     - 1
+     - word valid
+   * - ``res_ready``
+     - in
+     - 1
+     - word accepted
+   * - ``res_data``
+     - out
+     - 256
+     - eight FP32 results, result k of the word in bits [32k+31:32k]
+   * - ``res_tile``
+     - out
+     - 3
+     - tile that produced the word
+   * - ``res_index``
+     - out
+     - 4
+     - word index i within the pass: results y[8i] to y[8i+7]
+   * - ``res_pass``
+     - out
+     - 1
+     - direction of the pass that produced the word
+
+Each pass gives 16 words from each of the eight tiles, 128 words in all.
+Words of one tile leave in index order, and every word of a pass leaves
+before any word of the next pass. The order between tiles within a pass is
+free; ``res_tile`` and ``res_index`` identify every word. A tile produces one
+word every 32 cycles at full rate, so the stream is busy a quarter of the
+time. While ``res_ready`` is low the words back up into the cluster, and once
+its buffers are full all tiles stop in the same cycle; nothing is lost.
+
+Register port (AHB-Lite, south edge)
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 8
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - transfer type (IDLE 0, BUSY 1, NONSEQ 2, SEQ 3)
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - 1 for a write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - transfer size; only 2 (32 bits) is supported
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - bus-wide ready: the previous transfer has ended
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - this slave's ready
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 0 OKAY, 1 ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - read data, in the data phase
+
+An address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` are high. Transfers complete with no wait state, except for the
+two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then
+both high). A transfer is answered with ERROR when its size is not 32 bits or
+its address is not word aligned, or when it writes ``CTRL`` or ``EVENTS``
+while an earlier command is still pending. An address that maps no register
+reads as zero and ignores writes, with OKAY.
+
+While ``rst_fab_n`` is asserted and during the two cycles of its
+synchronizer, ``ahb_hreadyout`` is low and ``ahb_hresp`` is low. A bus may
+still complete an address phase to this slave in that time, driven by another
+slave's ready. To refuse such a transfer visibly, the slave leaves reset by
+driving a two-cycle ERROR response. In its first cycle (``ahb_hreadyout``
+low, ``ahb_hresp`` high), a high ``ahb_hready`` shows that the data phase on
+the bus is not this slave's, so the second cycle is dropped and an address
+phase taken in that cycle is served normally. Otherwise the second cycle
+follows (``ahb_hreadyout`` and ``ahb_hresp`` high) and the slave is then
+ready for normal transfers. A bus that did not select the slave ignores its
+response.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - description
+   * - 0x00
+     - ``CTRL``
+     - R/W
+     - commands and state of the core domain (below)
+   * - 0x04
+     - ``STATUS``
+     - R
+     - sequencer and rail state
+   * - 0x08
+     - ``EVENTS``
+     - R/W1C
+     - sticky event flags of the core domain
+   * - 0x0C
+     - ``DISCARDS``
+     - R
+     - activation beats discarded while waiting for ``act_first``
+   * - 0x10
+     - ``ID``
+     - R
+     - 0x4D58_0020: identifier 0x4D58 and P = 32 in bits [7:0]
+
+``CTRL`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - reset
+     - description
+   * - 0
+     - ``power_on``
+     - 0
+     - write 1 to power the tiles up, 0 to power them down; reads the core
+       domain's power-on state
+   * - 1
+     - ``run_enable``
+     - 0
+     - write 1 to accept activation beats; reads the core domain's run-enable
+       state
+   * - 31
+     - ``pending``
+     - 0
+     - read only: a command has been written and not yet taken by the core
+       domain
+
+``STATUS`` fields (read only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - description
+   * - 0
+     - ``tiles_on``
+     - the sequencer is in its on state; streams may run
+   * - 1
+     - ``in_transition``
+     - the sequencer is powering the tiles up or down
+   * - 2
+     - ``rail_req``
+     - the value driven on ``rail_req``
+   * - 3
+     - ``rail_good``
+     - ``rail_good`` as synchronized into the core domain
+   * - 4
+     - ``busy``
+     - a pass is in flight
+   * - 5
+     - ``discarding``
+     - run is enabled and no ``act_first`` has been seen yet
+
+``EVENTS`` fields (sticky, set in the core domain, cleared by writing 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - description
+   * - 0
+     - ``abandoned``
+     - a pass was in flight when the tiles powered down
+   * - 1
+     - ``rail_fault``
+     - ``rail_good`` fell while the tiles were powering up or on
+   * - 2
+     - ``framing``
+     - an ``act_first`` bit disagreed with the beat count
+
+``DISCARDS`` is a 16-bit count in bits [15:0] that stops at 0xFFFF. It is
+cleared by a core-domain reset and when run is enabled.
+
+Every core-domain field that the register port reads crosses to ``clk_fab``
+through a two-stage synchronizer for each bit (``DISCARDS`` in Gray code), so
+a read reflects the core domain with a delay of two to three ``clk_fab``
+cycles, and two fields that change in the same core cycle may be seen a read
+apart. While the core domain is in reset, every core-domain field reads as 0.
+
+Commands. A write to ``CTRL`` or ``EVENTS`` is a command to the core domain.
+The fabric side holds the command and its data stable and passes it through a
+four-phase request and acknowledge handshake; ``CTRL.pending`` is high until
+the acknowledge returns. A second command while one is pending is answered
+with ERROR and dropped. The core domain applies a command in a single cycle:
+
+* ``CTRL`` with ``power_on`` 1: the sequencer powers the tiles up from off.
+  In any other state the request is kept and acted on when the sequencer
+  reaches off or on.
+* ``CTRL`` with ``power_on`` 0: the tiles power down (from on) or stay off.
+  Run-enable is cleared.
+* ``CTRL`` with ``run_enable`` 1: taken only while the tiles are on; the
+  discard counter is cleared and the cluster discards beats until
+  ``act_first``. Writing 1 while run is already enabled changes nothing.
+* ``CTRL`` with ``run_enable`` 0: no more activation beats are accepted.
+  A pass already in flight finishes only if all its beats were accepted.
+* ``EVENTS``: each flag written with 1 is cleared.
+
+Power-on and run-enable are cleared by a core-domain reset and whenever the
+sequencer leaves its on state for any reason.
+
+Rail handshake (south edge)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``rail_req``
+     - out
+     - request for VDD_TILE, from a core-domain register
+   * - ``rail_good``
+     - in
+     - acknowledgement from the chip's rail controller, asynchronous
+
+``rail_req`` and ``rail_good`` form a four-phase handshake of this cluster
+alone. The rail controller raises ``rail_good`` once VDD_TILE is within its
+limits after ``rail_req`` has risen, and returns it low after ``rail_req`` has
+fallen, whether or not it turns the rail off. VDD_TILE may stay up, shared
+with other clusters; the cluster then treats the tiles as powered down
+all the same and reloads nothing from them.
+
+Power-up: with ``rail_good`` seen low, the sequencer raises ``rail_req``,
+waits for ``rail_good`` (synchronized), runs the tile clocks with the tile
+reset asserted for 16 cycles, releases the tile reset, and then releases the
+clamps. Power-down: clamp, clear every valid bit of the top's activation,
+weight and result pipelines, stop the tile clocks, assert the tile reset,
+drop ``rail_req``, wait for ``rail_good`` low, off. If ``rail_good`` falls
+while the tiles are powering up or on, the sequencer clamps at once, sets
+``rail_fault`` and powers down.
+
+While the tiles are off or in transition, ``act_ready`` and ``wgt_ready`` are
+low, the top drives every tile input low, and no result leaves the cluster.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode; 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 10
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 10
+     - scan chain outputs
+
+With ``test_mode`` high, both resets come straight from their pins, the
+clamps pass, ``rail_req`` is held high, the sequencer keeps its state, the
+eight tile clock-stop gates are enabled by ``test_mode`` (so that tile flops
+capture as well as shift), and every other clock gate is enabled by
+``scan_en``. Chains 0 to 7 each run through the four chains of tile 0 to 7
+in turn; chain 8 holds the top's ``clk_core`` registers and chain 9 its
+``clk_fab`` registers. Both clocks shift at 10 ns.
+
+Tile partition ports
+--------------------
+
+The tile (``mxu_tile``) is hardened once and placed eight times. Its ports
+are driven and read only by the top. Every tile output is active high and
+passes an AND clamp in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     - tile clock from the top's clock-stop gate
+   * - ``rst_n``
+     - in
+     - 1
+     - tile reset, active low, synchronous; held for at least 16 clock cycles
+   * - ``run``
+     - in
+     - 1
+     - lockstep advance: the compute pipeline moves only when high
+   * - ``act_valid``, ``act_first``, ``act_pass``, ``act_scale[7:0]``,
+       ``act_data[127:0]``
+     - in
+     - 
+     - one activation beat a cycle at most; ``act_first`` from the top's beat
+       count, ``act_pass`` held for the whole pass
+   * - ``act_credit``
+     - out
+     - 1
+     - one pulse for each segment that leaves the tile's segment queue
+   * - ``wgt_valid``, ``wgt_scale``, ``wgt_addr[9:0]``, ``wgt_data[127:0]``
+     - in
+     - 
+     - one write a cycle at most, sent only while no pass is in flight
+   * - ``res_valid``, ``res_pass``, ``res_index[3:0]``, ``res_data[255:0]``
+     - out
+     - 
+     - head of the tile's result buffer
+   * - ``res_pop``
+     - in
+     - 1
+     - takes the head word
+   * - ``res_full``
+     - out
+     - 1
+     - the result buffer is full; the top stops all tiles
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 
+     - 
+     - the tile's four scan chains
+
+The top meters the activation stream with a credit count. It starts at the
+queue's size (four segments, eight beats) and is charged two beats for each
+segment sent and refunded on ``act_credit``. ``run``, ``act_*`` and
+``wgt_*`` reach all eight tiles in the same cycle, and the activation latency
+from the west pins to the tail of each tile's segment queue is four cycles:
+input register, spine register, tile port register, queue.
