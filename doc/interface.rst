@@ -215,9 +215,9 @@ Result stream (east edge)
      - direction of the pass that produced the word
 
 Each pass gives 16 words from each of the eight tiles, 128 words in all.
-Words of one tile leave in index order, and every word of a pass leaves
-before any word of the next pass. The order between tiles within a pass is
-free; ``res_tile`` and ``res_index`` identify every word. A tile produces one
+Words of one tile leave in index order and in pass order. The order between
+tiles is free; ``res_tile`` and ``res_index`` identify every word, and
+``res_pass`` gives the direction of its pass. A tile produces one
 word every 32 cycles at full rate, so the stream is busy a quarter of the
 time. While ``res_ready`` is low the words back up into the cluster, and once
 its buffers are full all tiles stop in the same cycle; nothing is lost.
@@ -417,12 +417,13 @@ with ERROR and dropped. The core domain applies a command in a single cycle:
 * ``CTRL`` with ``run_enable`` 1: taken only while the tiles are on; the
   discard counter is cleared and the cluster discards beats until
   ``act_first``. Writing 1 while run is already enabled changes nothing.
-* ``CTRL`` with ``run_enable`` 0: no more activation beats are accepted.
-  A pass already in flight finishes only if all its beats were accepted.
+* ``CTRL`` with ``run_enable`` 0: the cluster stops accepting activation
+  beats at the next pass boundary. A pass of which some beats were accepted
+  is taken to its end first, so no pass is ever left half sent.
 * ``EVENTS``: each flag written with 1 is cleared.
 
-Power-on and run-enable are cleared by a core-domain reset and whenever the
-sequencer leaves its on state for any reason.
+Power-on and run-enable are cleared by a core-domain reset, by a rail fault
+in any state, and whenever the sequencer leaves its on state for any reason.
 
 Rail handshake (south edge)
 ---------------------------
@@ -551,9 +552,9 @@ passes an AND clamp in the top.
      - 
      - the tile's four scan chains
 
-The top meters the activation stream with a credit count. It starts at the
-queue's size (four segments, eight beats) and is charged two beats for each
-segment sent and refunded on ``act_credit``. ``run``, ``act_*`` and
+The top meters the activation stream with a credit count in beats. It
+starts at twice the queue's size in segments, is charged one for each beat
+sent to the tiles, and is refunded two for each ``act_credit`` pulse. ``run``, ``act_*`` and
 ``wgt_*`` reach all eight tiles in the same cycle, and the activation latency
 from the west pins to the tail of each tile's segment queue is four cycles:
 input register, spine register, tile port register, queue.

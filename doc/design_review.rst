@@ -1,0 +1,260 @@
+Mondulkiro-MXU design review
+============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each fault below was shown with a concrete failing
+case, and the plan was fixed before the RTL started (R1 to R9). Later changes
+that touched the architecture got the same review (L1 to L6 and A1).
+
+Severity is high where results are wrong, data is lost or a mode cannot work,
+and medium where a target is missed. A run named ``test=...`` is a run of the
+cluster testbench. Where the stage that brings a check is not built yet, the
+last column says "open" and names that stage.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 30 8 24 18
+
+   * - case
+     - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The strip buffer is overwritten before its last read.
+     - If a lane reads row 0 whole and then row 1, it needs the strip's last
+       pair in cycle 4 and reads the low half of row 1 in cycle 5, when the
+       next strip's first pair has already replaced elements 0 to 7. Rows 1
+       and 3 get half their products wrong, or each strip takes five cycles
+       and the cluster does 205 products a cycle.
+     - high
+     - Each lane reads by column halves (first row low, second row low,
+       first row high, second row high) and keeps two half sums. The
+       align-and-add accepts a block product in any cycle.
+     - ``test=workload`` at full rate with different weights in every row,
+       bit-exact against the model, measuring exactly 256 products a cycle;
+       the strip buffer's overwrite assertion in every run.
+   * - R2
+     - The cluster outline did not close.
+     - Two 133 um tiles and a 50 um spine need 316 um of a 300 um outline.
+       Squeezed to 300 um, the monitor leaves 2 um beside it for about 590
+       nets, and with bump rows at 25 + 50k um no row lies over the spine or
+       the monitor.
+     - high
+     - Tiles of about 148 x 120 um, a spine of about 60 um (15 um each side
+       of the monitor), bump rows at y = 0 to 300 um in 50 um steps, the
+       monitor centred at x = 225 um under a bump. The width was later
+       changed again (L3).
+     - Floorplan check in CI on the placed top (outline, channels, spine,
+       keep-out, bump map) and the top's global route without overflow
+       beside the monitor: open, floorplan stage.
+   * - R3
+     - The pass direction is known too late.
+     - The first beat of a transposed pass reaches the tile's queue in cycle
+       4, but the first strip's weights must be addressed in cycle -1. Every
+       change of direction costs 3 to 4 cycles, 4 in 516.
+     - medium
+     - Each tile queues four segments, kept full by the stream's spare rate,
+       and the controller takes each strip's direction from the queued tags
+       of its segment when it selects the strip.
+     - ``test=workload`` with alternating directions: exactly 512 cycles a
+       pass. ``test=stalls`` with the stream throttled to the lanes' rate
+       shows the gap that the specification states.
+   * - R4
+     - A stall loses the SRAM read.
+     - The macro model drives unknowns while ``ce_in`` is low, and a write
+       replaces its output. A one-cycle gap in the activations either puts X
+       into the products or drops one pair and uses the next twice.
+     - high
+     - Every read is captured in the pair register in the cycle it arrives.
+       A stall holds the stages after that register together. No weight
+       write reaches a bank while a pass is in flight.
+     - ``test=stalls``: gaps of 1 to 3 cycles at each of the four strip
+       phases, ``res_ready`` low for 1 to 40 cycles, weight beats offered
+       during stalls, bit-exact against the model. The same on the netlist:
+       open, gate simulation stage.
+   * - R5
+     - A power-down in mid-pass leaves stale state.
+     - After the clamp the top still holds segment 76 and some result words.
+       At power-up the stale beats enter tiles whose weights are gone, and
+       every later pass is misaligned. The platform's SRAM model ORs writes
+       into an unknown word, so a reload after power-down stays X in a
+       four-state simulation.
+     - high
+     - At the clamp every valid bit of the top is cleared and the pass is
+       flagged as abandoned. The ports stay not ready while the tiles are
+       off. After the reload and run-enable the top discards beats until
+       ``act_first`` and counts them. The project's simulations use an SRAM
+       model that loses its contents at power-down.
+     - ``test=power_cycle`` with the clamp at every beat phase, with and
+       without a pending beat, with words in the merge stages. The netlist
+       power-cycle simulation: open, final netlist stage.
+   * - R6
+     - A reset of one domain alone breaks a handshake.
+     - A core reset drops ``rail_req`` for a few cycles, and the sequencer
+       raises it again while ``rail_good`` is still high, releasing the
+       clamps just before the rail falls. After a fabric reset, a write in
+       the first cycle is taken by the bus while the slave is still in reset
+       and ends OKAY without effect.
+     - high
+     - The sequencer's reset state is off with the clamps on. It raises
+       ``rail_req`` only after seeing ``rail_good`` low, and treats
+       ``rail_good`` falling while on as a fault (clamp, then off). The
+       AHB-Lite slave holds ``ahb_hreadyout`` low until its reset
+       synchronizer has released.
+     - ``test=core_reset`` and ``test=fab_reset``: each reset alone in mid
+       traffic, with a regulator model of microsecond delays, and an access
+       in each of the first three cycles after the reset ends.
+       ``test=rail_fault``: ``rail_good`` drops while on.
+   * - R7
+     - The shift mode had no test controls.
+     - Shifting 0101 through chains that hold the sequencer and the reset
+       synchronizers toggles the tile resets, stops the tile clocks, clamps
+       the tiles' scan outputs and switches ``rail_req``.
+     - high
+     - With ``test_mode`` high, resets come from the pins, clock gates are
+       enabled for test, the clamps pass, ``rail_req`` is held high and the
+       sequencer keeps its state. No chain mixes clock domains.
+     - ``test=test_mode`` on RTL. The scan shift simulation through every
+       chain of both levels, checking that ``rail_req``, the tile resets and
+       the clamp enable stay constant: open, scan stage.
+   * - R8
+     - Converting a block to FP32 before the add overflows or rounds twice.
+     - A block of -2^127 and then one of 2^128 give +infinity, where the sum
+       is 2^127. 2^-149 + 2^-150 gives 2^-149, where a single rounding gives
+       2^-148.
+     - high
+     - The integer block product and its exponent enter the align-and-add
+       unrounded, and each addition rounds once, to nearest even.
+     - ``test=numerics``: directed cases at the overflow and underflow edges
+       and with NaN scales, and random cases with exponent sums near the
+       limits, bit-exact against the model. The reference model's own tests
+       hold the model to hand-worked values.
+   * - R9
+     - The IR budget does not close with one feed point per bump.
+     - At 1.3 to 1.6 W/mm2 the platform's measured 2.7% drop at one feed
+       point per bump scales to 2.2 to 2.7%, over the cluster grid's 1.8%.
+       The SRAM's Liberty already gives about 2.5 mW, so adding 5 mW on top
+       would count 7.5 mW.
+     - medium
+     - Feed points across each bump's pad footprint, M8 and M9 straps sized
+       for about 12 mA per VDD_TILE bump, and 2.5 mW added to each SRAM's
+       Liberty power to make 5 mW.
+     - ``signoff`` IR check at both levels with the pad-footprint feeds, and
+       the project's combined IR script (tile plus cluster drop at 1.25 times
+       peak power against 3%, each SRAM counted at no less than 5 mW): open,
+       power grid stage.
+
+Later review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 30 8 24 18
+
+   * - case
+     - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - ``rail_good`` was taken as the state of the shared rail.
+     - VDD_TILE is shared by clusters. When another cluster keeps it on,
+       ``rail_good`` never falls after this cluster drops ``rail_req``, so
+       the sequencer waits in its last power-down state for ever, and a
+       cluster could never power down and up on its own.
+     - high
+     - ``rail_good`` is the four-phase acknowledge of this cluster's own
+       ``rail_req``. The chip's rail controller returns it low after
+       ``rail_req`` falls, whether or not the rail goes down.
+     - ``test=power_cycle`` with the bench's regulator model holding the
+       rail on.
+   * - L2
+     - A transfer taken during the fabric reset completed silently.
+     - With ``ahb_hready`` driven by another slave, the bus completes an
+       address phase to this slave while it is in reset. When the slave
+       leaves reset, the data phase ends OKAY, and a write is lost or a read
+       returns zero without any sign.
+     - high
+     - The slave leaves reset through a two-cycle ERROR response. If
+       ``ahb_hready`` is high in its first cycle, the data phase on the bus
+       is not this slave's, so the second cycle is dropped.
+     - ``test=fab_reset`` with ``ahb_hready`` driven separately from
+       ``ahb_hreadyout``.
+   * - L3
+     - The 650 um width does not repeat on the bump map.
+     - 650 um holds 13 bump columns, an odd count. Side by side, two
+       clusters meet with two equal bumps at the seam, or one cluster's VSS
+       falls on the other's VDD_TILE sites.
+     - high
+     - The cluster becomes 700 x 300 um with 14 bump columns (A1).
+     - Floorplan check in CI (outline and bump map on the placed top): open,
+       floorplan stage. IR maps of both rails: open, power grid stage.
+   * - L4
+     - Weight beats could change a pass already accepted.
+     - ``wgt_ready`` fell only while activation beats of a pass were still
+       due. After the last activation beat is accepted, the tiles still have
+       up to four strips of that pass to read, and a reload offered then
+       overwrites micro-tiles before they are read.
+     - high
+     - ``wgt_ready`` is low from a pass's first beat until its last result
+       word has left the cluster.
+     - ``test=reload``: a reload offered directly after the last activation
+       beat, results bit-exact against the old weights.
+   * - L5
+     - Run-enable survived a core reset.
+     - Power-on and run-enable were kept in the fabric domain. After a core
+       reset alone, the tiles are off and their weights lost, but the
+       registers still show run enabled, and the next power-up accepts beats
+       before software has reloaded the weights.
+     - high
+     - Power-on and run-enable live in the core domain, are written by
+       commands through the crossing, and are cleared on a core reset and
+       whenever the sequencer leaves its on state.
+     - ``test=core_reset`` and ``test=registers``.
+   * - L6
+     - The tiles got no clock in scan capture.
+     - The tile clock-stop gates took their test enable from ``scan_en``. In
+       capture ``scan_en`` is low and the frozen sequencer keeps the tile
+       clocks stopped, so no tile flop captures and the tiles cannot be
+       tested.
+     - high
+     - The eight tile clock-stop gates take their test enable from
+       ``test_mode``. The gates inside the tiles stay on ``scan_en``.
+     - ``test=test_mode`` checks with ``test_mode`` high and ``scan_en`` low
+       that the tile clocks run. One capture cycle in the scan simulation:
+       open, scan stage.
+
+Outline change
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 30 8 24 18
+
+   * - case
+     - change
+     - cases worked
+     - severity
+     - result
+     - test or run
+   * - A1
+     - The cluster grows from 650 x 300 um to 700 x 300 um (for L3).
+     - End margins grow from about 11 to 36 um with tiles at x = 36, 196, 356
+       and 516 um. The monitor stays at x = 225 um, on a bump column and 8 um
+       west of a third of the width. It now lies over local x 14 to 44 um of
+       tiles 1 and 5, so their pin-free window moves to about 8 to 50 um.
+       Bumps: 35 VDD_TILE, 7 VDD_AON, so about 12 mA per VDD_TILE bump at 1.25
+       times peak power, as the straps were sized. The longest broadcast hop,
+       from the west input register to the spine register of tile column 3,
+       grows by 25 um to about 550 um.
+     - none found
+     - No change beyond the outline, the bump map and the pin window. The
+       longer hop is within one cycle on paper.
+     - Floorplan check in CI: open, floorplan stage. The hop's timing in the
+       first placed top: open, top placement stage.

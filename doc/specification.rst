@@ -1,0 +1,868 @@
+Mondulkiro-MXU specification
+============================
+
+Mondulkiro-MXU (``mxu_cluster``) is a cluster of eight INT8 GEMM tiles with
+block scaling, built in ASAP7 for 900 MHz. Each tile (``mxu_tile``) holds a
+128 x 128 INT8 weight matrix W in four SRAM banks and computes y = W x (the
+forward pass) or y = W^T x (the transposed pass) against an activation vector
+x that the top broadcasts to all eight tiles. Every tile multiplies 32 INT8
+pairs a cycle, so the cluster does 256 products a cycle. Weights and
+activations carry one E8M0 scale per block of 32, and each output is an FP32
+sum of four scaled block products.
+
+The tiles are on a switched rail (VDD_TILE). The top, which holds the stream
+ports, the register port, the rail sequencer and the clamps on every tile
+output, is on the always-on rail (VDD_AON). The ports, registers and the
+behaviour seen at them are given in "Mondulkiro-MXU interface" and are not
+repeated here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core clock ``clk_core``
+     - 1.111 ns (900 MHz)
+   * - fabric clock ``clk_fab``
+     - 2.5 ns (400 MHz), asynchronous
+   * - products per tile per cycle (P)
+     - 32 (legal: 16, 32)
+   * - products per cluster per cycle
+     - 256
+   * - one pass of a tile
+     - 512 cycles
+   * - cluster outline
+     - 700 x 300 um
+   * - tile outline
+     - 148 x 120 um, 54% utilization
+   * - SRAM
+     - 4 x ``fakeram_256x128`` per tile, 32 in the cluster
+
+Data format
+-----------
+
+Scales
+~~~~~~
+
+An E8M0 scale is an 8-bit code e. Codes 0 to 254 stand for 2^(e-127), and
+code 255 is NaN. There is no zero and no sign.
+
+Weights
+~~~~~~~
+
+W is 128 x 128 INT8 (two's complement). It is divided two ways:
+
+* into a 32 x 32 grid of 4 x 4 micro-tiles. Micro-tile (r, c) holds
+  W[4r+i][4c+j] for i, j in 0 to 3, and its 128-bit word has element (i, j)
+  in bits [8(4i+j)+7 : 8(4i+j)].
+* into a 4 x 4 grid of 32 x 32 blocks. Block (p, q) holds rows 32p to 32p+31
+  and columns 32q to 32q+31 and has the E8M0 scale ws[p][q]. The 16 scales of
+  a tile are loaded by one scale beat, with ws[p][q] in bits
+  [8(4p+q)+7 : 8(4p+q)], and are held in flops.
+
+Because the blocks are square, the transposed pass uses the same scales as
+the forward pass: the block that holds W[m][n] is (m/32, n/32) in both.
+
+Storage
+~~~~~~~
+
+The four banks are 256 words of 128 bits. Micro-tile (r, c) is stored in bank
+(r + c) mod 4 at word address {r[4:0], c[4:2]}. Along any row of the
+micro-tile grid, four consecutive micro-tiles starting at a multiple of 4 go
+to four different banks, and the same holds down a column, so the tile can
+read two neighbouring micro-tiles of a row or of a column in the same cycle.
+
+For example, micro-tile (5, 22) is in bank 3 at word 0x2D (r = 00101,
+c[4:2] = 101). Its neighbour (5, 23) is in bank 0 at the same word.
+
+Activations
+~~~~~~~~~~~
+
+The activation vector x has 128 INT8 elements in four segments of 32. Segment
+s holds x[32s] to x[32s+31] and has the E8M0 scale xs[s]. A segment is sent
+as two beats of 16 elements, elements 0 to 15 first. A pass is 256 beats: 32
+repeats of the four segments in the order 0, 1, 2, 3. Repeat r of a forward
+pass serves micro-tile row r of every tile. Repeat c of a transposed pass
+serves micro-tile column c.
+
+Results
+~~~~~~~
+
+A pass gives 128 FP32 results y[0] to y[127] in each tile. They leave in 16
+result words of 256 bits. Word i holds y[8i] to y[8i+7], with y[8i+k] in bits
+[32k+31 : 32k]. Word i is complete after repeats 2i and 2i+1.
+
+Arithmetic
+----------
+
+The arithmetic is exact up to a single rounding per block, and the Python
+reference model (package ``model``) is bit-exact to this section.
+
+Block product
+~~~~~~~~~~~~~
+
+For an output and a segment s, the block product p is the sum of the 32
+products of INT8 weights and INT8 activations:
+
+* forward pass, output y[n]: p = sum over m of W[n][32s+m] x[32s+m], with the
+  weight scale ew = ws[n/32][s].
+* transposed pass, output y[n]: p = sum over m of W[32s+m][n] x[32s+m], with
+  ew = ws[s][n/32].
+
+In both cases m runs from 0 to 31 and the activation scale is ea = xs[s]. The
+product p is a signed integer of magnitude at most 2^19, so it fits 21 bits
+signed.
+
+The block value is v = p x 2^(ew + ea - 254). It is exact. The exponent ranges
+from -254 to +254, so v can lie far outside the FP32 range.
+
+Accumulation
+~~~~~~~~~~~~
+
+Each output adds its four block values in segment order, rounding once after
+each addition:
+
+* acc_0 = round(v_0)
+* acc_s = round(acc_{s-1} + v_s) for s = 1, 2, 3
+* y = acc_3
+
+The sum acc_{s-1} + v_s is exact, because v_s enters unrounded. round() is
+IEEE 754 binary32 rounding to nearest, ties to even, with these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+   * - exact sum of zero
+     - +0 (0x0000_0000)
+   * - nonzero sum that rounds to zero (magnitude at most 2^-150)
+     - a zero with the sign of the sum
+   * - magnitude below 2^-126
+     - subnormal, rounded at 2^-149 (gradual underflow, never flushed)
+   * - magnitude at least 2^128 - 2^103
+     - infinity with the sign of the sum
+   * - acc_{s-1} infinite
+     - acc_{s-1} (v is always finite)
+   * - ew = 255 or ea = 255
+     - NaN for this block and every later block of the output
+   * - any NaN
+     - 0x7FC0_0000
+
+Note that 2^128 - 2^103 is halfway between the largest finite value
+(2^128 - 2^104) and 2^128, and the tie goes up because the largest finite
+significand is odd. A NaN scale anywhere in an output's four blocks makes the
+output NaN, and a NaN output is always the single pattern 0x7FC0_0000.
+
+Rounding once matters at both ends of the range. Converting a block to FP32
+before adding it would give these wrong answers, which the testbench and the
+model check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - blocks in order
+     - exact result
+     - convert first, then add
+   * - -2^127, then 2^128
+     - 2^127 (0x7F00_0000)
+     - +infinity
+   * - 2^-149, then 2^-150
+     - 2^-148 (0x0000_0002)
+     - 2^-149
+   * - 2^24, 1, 1, 2
+     - 2^24 + 2 (0x4B80_0001)
+     - the same, but summing 1, 1, 2 first gives 2^24 + 4
+
+The last row shows why the segment order is part of the definition.
+
+Hardware form
+~~~~~~~~~~~~~
+
+Since p has a magnitude of at most 2^19, every block value is exact as a 24-bit
+significand with a 10-bit signed exponent, so the accumulator is an ordinary
+floating-point adder with a wider exponent range on one input. The exponent sum
+stage forms ew + ea - 254, takes the block product to sign and magnitude, and
+normalizes the magnitude to a 24-bit significand, adding the leading-zero count
+to the exponent. A scale of 255 sets the block's NaN flag.
+
+The align-and-add takes the larger operand by exponent, shifts the other one
+right into 24 bits plus guard, round and sticky bits, adds or subtracts,
+normalizes, and rounds to nearest even at 24 significant bits or at 2^-149,
+whichever is coarser. The first block of an output adds to +0 in place of the
+accumulator, so no cycle is spent clearing it. An accumulator at zero takes
+the exponent of 2^-126 for the alignment, so a tiny block rounds at 2^-149.
+
+Tile schedule
+-------------
+
+Strips
+~~~~~~
+
+The tile works through a pass one strip at a time. A strip is 4 x 32 weights,
+eight micro-tiles read two a cycle, and it meets one activation segment. There
+are 128 strips in a pass, one for each segment of the stream, in stream order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - strip of repeat r, segment s
+     - strip row k, element m
+     - output
+   * - forward
+     - micro-tiles (r, 8s) to (r, 8s+7)
+     - W[4r+k][32s+m]
+     - y[4r+k]
+   * - transposed
+     - micro-tiles (8s, r) to (8s+7, r), each transposed
+     - W[32s+m][4r+k]
+     - y[4r+k]
+
+The eight micro-tiles of a strip are read as four pairs of neighbours, pair j
+holding micro-tiles 2j and 2j+1 of the strip. The two micro-tiles of a pair
+sit in banks (r + c) mod 4 and (r + c + 1) mod 4, which differ, so each pair
+is one read from each of two banks. Two banks are read every cycle and two are
+idle.
+
+The rotation and transpose network takes the two bank words and puts them in
+logical order. Each byte of its output is a one-hot selection from the four
+banks, either straight or transposed, so the network is a single mux level per
+byte. In a forward pass, element (i, j) of micro-tile (r, 8s+u) goes to strip
+row i, element 4u+j. In a transposed pass, element (i, j) of micro-tile
+(8s+u, r) goes to strip row j, element 4u+i.
+
+For example, the forward strip of repeat 5, segment 2 is micro-tiles (5, 16)
+to (5, 23). Its pairs read banks 1 and 2, then 3 and 0, then 1 and 2, then 3
+and 0, at words 0x2C, 0x2C, 0x2D and 0x2D.
+
+Lanes and the strip buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The strip buffer has four rows of 256 bits. Pair j writes elements 8j to 8j+7
+of all four rows. Two lanes read the buffer, each with 16 multipliers and an
+adder tree. Lane 0 owns strip rows 0 and 1 and lane 1 owns rows 2 and 3. Each
+lane reads by column halves, and both lanes use the same half-segment of the
+activation in a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane cycle
+     - lane 0
+     - lane 1
+     - activation
+   * - 0
+     - row 0, elements 0 to 15
+     - row 2, elements 0 to 15
+     - elements 0 to 15
+   * - 1
+     - row 1, elements 0 to 15
+     - row 3, elements 0 to 15
+     - elements 0 to 15
+   * - 2
+     - row 0, elements 16 to 31
+     - row 2, elements 16 to 31
+     - elements 16 to 31
+   * - 3
+     - row 1, elements 16 to 31
+     - row 3, elements 16 to 31
+     - elements 16 to 31
+
+Each lane keeps two 20-bit half sums and adds the halves of a row into its
+block product, so a strip takes four cycles and a pass 512.
+
+The buffer is single, and this read order is what lets it be. The next strip's
+pairs overwrite the buffer while the lanes still read the current strip. The
+table below counts cycles from the write of pair 0, and a write is visible
+from the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - buffer write
+     - lane reads
+   * - 0
+     - pair 0 (elements 0 to 7)
+     -
+   * - 1
+     - pair 1 (8 to 15)
+     -
+   * - 2
+     - pair 2 (16 to 23)
+     - rows 0 and 2, low half
+   * - 3
+     - pair 3 (24 to 31)
+     - rows 1 and 3, low half
+   * - 4
+     - next strip, pair 0
+     - rows 0 and 2, high half
+   * - 5
+     - next strip, pair 1
+     - rows 1 and 3, high half
+   * - 6
+     - next strip, pair 2
+     - next strip, rows 0 and 2, low half
+
+The low half of every row is read by cycle 3, before the next strip's pair 0
+becomes visible in cycle 5. The high half is first read in cycle 4, once
+pair 3 is visible. Reading a row's two halves back to back would need the
+high half of row 0 in cycle 3, before pair 3 is visible, and starting a cycle
+later would read the low half of row 1 in cycle 5, after the next strip has
+overwritten its elements 0 to 7.
+
+Accumulators and results
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has two FP32 accumulators, one for each strip row that it owns, and
+one two-stage align-and-add that both share. A lane gives its two block
+products in consecutive cycles and then none for two cycles, so each
+accumulator receives a block every four cycles and its two-cycle loop closes.
+The strip of segment 0 loads the accumulators, and the strip of segment 3
+leaves four finished outputs, y[4r] to y[4r+3], which go to the result
+buffer. A result word is complete after two repeats, that is every 32 cycles.
+The next pass's first strip loads the accumulators like any segment 0, so
+passes of either direction follow each other without a gap.
+
+Tile pipeline
+-------------
+
+Cycles are counted from the address stage of a strip's first pair. Each stage
+is one cycle and ends in a register unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - -1
+     - strip select
+     - the controller steps its counters (pass direction, repeat, segment,
+       pair) to the next strip, taking the direction from the segment's tags
+       in the queue
+   * - 0 to 3
+     - address
+     - one pair a cycle, whose word addresses drive two banks and are
+       registered in the macro
+   * - 1 to 4
+     - SRAM read
+     - macro output (218 ps typical) through the rotation and transpose mux
+       into the pair register, with nothing else after the macro
+   * - 2 to 5
+     - strip buffer
+     - the pair register writes its column group of all four rows
+   * - 4 to 7
+     - operand select and partial products
+     - each lane selects a half row and the half-segment from the segment
+       register (loaded at the end of cycle 3) and forms 16 products
+   * - 5 to 8
+     - tree and half sum
+     - 16-input adder tree into a 20-bit half sum
+   * - 8, 9
+     - block sum
+     - low and high half sums of one row into a 21-bit block product
+       (first row in cycle 8, second in cycle 9)
+   * - 9, 10
+     - exponent sum and normalization
+     - ew + ea - 254, sign and magnitude, leading-zero count, NaN flag
+   * - 10, 11 and 11, 12
+     - align and add
+     - stage 1 aligns with guard, round and sticky bits, and stage 2 adds,
+       normalizes, rounds and writes the accumulator
+   * - 12, 13
+     - result buffer
+     - after segment 3, the rounded value is written into its slot of the
+       word being assembled
+
+The controller reads the strip's direction five cycles before its first
+products, which is the lookahead that the segment queue must cover. The tile's
+latency from the first beat of a pass entering the queue to its first result
+word at the head of the result buffer is about 45 cycles at full rate.
+
+Lockstep and stalls
+-------------------
+
+The eight tiles receive the same activation beats in the same cycle and make
+the same decisions, so they stay in step without any signal between them. The
+top adds one control, ``run``, which it sends with the activation's latency.
+
+Segment queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile has a segment queue of four segments (eight beats) behind its tile
+port register, and a segment register that holds the segment in use. A
+segment leaves the queue for the segment register at the end of the cycle
+before its strip's first products, and the tile then pulses ``act_credit``.
+
+The top meters the stream with a credit count kept at the west edge. It starts
+at eight beats, loses one for every beat accepted, and gains two for every
+credit pulse. ``act_ready`` is high while the count is above zero, the tiles
+are on and run is enabled. Beats discarded while waiting for ``act_first``
+never reach the tiles and take no credit. A credit pulse reaches the count
+three cycles after the segment leaves the queue, and a beat reaches the queue
+four cycles after it is accepted. With four segments of credit the queue holds
+the next strip's segment three cycles before the controller needs it, so the
+stream never limits the lanes if the upstream keeps ``act_valid`` high.
+
+A stream that delivers exactly one segment every four cycles also keeps the
+lanes busy once the first strip has started, but then nothing is queued ahead,
+and every cycle in which the stream falls behind is a cycle lost by the
+lanes.
+
+Strip start
+~~~~~~~~~~~
+
+The controller selects a strip only when both beats of its segment are in the
+queue. Otherwise it starts no strip in that cycle, and the tile's later
+stages finish the strips already started. When the stream runs dry, every tile
+therefore stops starting strips in the same cycle and drains its results, and
+the gap moves down the pipeline as a whole number of strips. A strip is never
+split: its four pairs are addressed in four consecutive running cycles.
+
+The tile restarts its strip counters at a segment whose first beat carries
+``act_first``. A pass that was cut short, because run was disabled before all
+its beats were accepted, therefore cannot shift the strips of the next one.
+
+Run and stall
+~~~~~~~~~~~~~
+
+The top drives ``run`` low while any tile's result buffer is full, and while
+the tiles are not on. ``run`` leaves a register at the west edge in the same
+cycle as the beats accepted with it, and passes the same spine and tile port
+registers, so it reaches all tiles in the same cycle.
+
+Inside the tile, ``run`` enables the strip select and address stages. The
+pair register and every stage after it are enabled by ``run`` delayed by one
+cycle, so a read in the macro is captured in the pair register in exactly the
+cycle it arrives, and all later stages hold together. We need this because
+the macro's output is not kept: its model drives unknowns while ``ce_in`` is
+low, and a write changes it. The strip buffer and the lanes always see the
+same enable, so the overwrite order of the table above holds through any
+stall.
+
+Weight writes reach a tile only while no pass is in flight (see "Mondulkiro-MXU
+interface", "Weight-load stream"), so a write never meets a read in flight. The
+weight path has the same input, spine and tile port registers as the activation
+path, and a weight beat is written three cycles after it is accepted. A weight
+beat accepted in the same cycle as a pass's first beat is therefore written at
+least three cycles before that pass's first read.
+
+Result buffer
+~~~~~~~~~~~~~
+
+Each tile assembles a result word in a 256-bit register and moves it to a
+two-word queue, whose head drives the tile's ``res_*`` outputs. ``res_full``
+is high while both entries are occupied. Words are at least 32 running cycles
+apart, and ``run`` reaches the tiles about six cycles after a ``res_full``
+rises, so no word is lost. At full rate with ``res_ready`` high, the merge
+empties every queue in far less than 32 cycles and ``run`` never falls.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - pipeline
+   * - ``mxu_act_broadcast``
+     - West input register (beat, tags, ``run``), one spine register per
+       tile column driven from it, tile port register, queue. Four cycles
+       from the pin to the queue. It counts beats (256 a pass), regenerates
+       ``act_first``, holds ``act_pass`` for the pass, keeps the credit count
+       and discards beats until ``act_first`` after run is enabled.
+   * - ``mxu_weight_router``
+     - West input register with the tile number decoded, one spine register
+       per tile column, tile port register, bank write or scale flops. Only
+       the addressed tile sees ``wgt_valid``.
+   * - ``mxu_result_merge``
+     - One 256-bit merge register per tile column on a bus that runs east. A
+       stage passes the word from the west first, or else takes its south
+       tile's head word, or else its north tile's. It pulses ``res_pop`` in
+       the cycle it takes a word and takes nothing more from that tile for two
+       cycles while the tile's head moves.
+   * - output stage
+     - A two-entry buffer at the east edge drives ``res_*``, so
+       ``res_ready`` goes into a register before it controls the bus.
+   * - ``mxu_clamp``
+     - One AND2 cell per tile output, each a kept instance. The enable comes
+       from the sequencer through a buffer tree on VDD_AON.
+   * - ``mxu_rail_sequencer``
+     - Core domain, with ``rail_good`` through a two-stage synchronizer and
+       every output from a register.
+   * - ``mxu_ahb_regs``
+     - AHB-Lite slave on ``clk_fab`` with an address phase register and
+       zero-wait data phase.
+   * - ``mxu_cdc_handshake``, ``mxu_sync``, ``mxu_reset_sync``
+     - Four-phase command handshake with held data, two-stage
+       synchronizers, and reset synchronizers that assert asynchronously and
+       release after two cycles.
+
+The ``act_credit`` pulses of the eight tiles are equal in lockstep. The top
+refunds a segment only in a cycle in which all eight tiles pulse, so a tile
+that fell out of step would stop the stream rather than overrun its queue.
+The top ORs the eight ``res_full`` outputs.
+
+A pass is in flight from its first beat until the 128th result word of the
+pass has been transferred, and ``wgt_ready`` is low while any pass is in
+flight. The top counts words owed for this, not passes.
+
+Rail sequencer
+--------------
+
+The sequencer is in the core domain. Its outputs are the clamp enable, the
+eight tile clock-stop enables, the tile reset and ``rail_req``, all from
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - clamps
+     - tile clocks
+     - tile reset
+     - ``rail_req``
+     - next
+   * - ``OFF``
+     - on
+     - stopped
+     - asserted
+     - low
+     - ``REQUEST`` when power-on is set and ``rail_good`` is low
+   * - ``REQUEST``
+     - on
+     - stopped
+     - asserted
+     - high
+     - ``WAKE`` when ``rail_good`` is high
+   * - ``WAKE``
+     - on
+     - running
+     - asserted
+     - high
+     - ``RELEASE`` after 16 cycles
+   * - ``RELEASE``
+     - on
+     - running
+     - released
+     - high
+     - ``ON``
+   * - ``ON``
+     - off
+     - running
+     - released
+     - high
+     - ``CLAMP`` when power-on is cleared
+   * - ``CLAMP``
+     - on
+     - running
+     - released
+     - high
+     - ``STOP``
+   * - ``STOP``
+     - on
+     - stopped
+     - released
+     - high
+     - ``RESET``
+   * - ``RESET``
+     - on
+     - stopped
+     - asserted
+     - high
+     - ``DROP``
+   * - ``DROP``
+     - on
+     - stopped
+     - asserted
+     - low
+     - ``OFF`` when ``rail_good`` is low
+
+``rail_good`` here is the synchronized value. In ``CLAMP`` the top clears
+every valid bit of its activation, weight and result pipelines, and sets
+``abandoned`` if a pass is in flight. If ``rail_good`` is low in ``WAKE``,
+``RELEASE`` or ``ON``, the sequencer sets ``rail_fault`` and goes to ``CLAMP``
+in the next cycle. Power-on and run-enable are cleared when the sequencer
+leaves ``ON`` and on a rail fault in any state, so the sequencer never retries
+by itself.
+
+``rail_good`` acknowledges this cluster's own ``rail_req`` and returns low
+after ``rail_req`` falls even when VDD_TILE stays up for other clusters. A
+cluster can therefore power its tiles down and up alone while the shared rail
+stays on, and it reloads its weights as after any power-down.
+
+The tile reset is synchronous in the tile, so the reset asserted in
+``RESET`` takes effect during the 16 running cycles of ``WAKE``. The clamps
+stay on until the tile reset has been released for a cycle, so a tile output
+that leaves reset never reaches the top unclamped while it settles.
+
+A core-domain reset puts the sequencer in ``OFF`` at once: the clamps close,
+the tile clocks stop and ``rail_req`` falls. After the reset the sequencer
+waits for ``rail_good`` low before it raises ``rail_req`` again, so the tiles
+are never released on a rail that is about to fall.
+
+Test mode and scan
+------------------
+
+With ``test_mode`` high, both resets come straight from their pins, the clamps
+pass, ``rail_req`` is held high and the sequencer keeps its state. The eight
+tile clock-stop gates take their test enable from ``test_mode``, so the tiles
+get their clock in capture as well as in shift. Every other clock gate, in the
+top and in the tiles, takes its test enable from ``scan_en``.
+
+Each tile has four scan chains. The cluster has ten: chains 0 to 7 each run
+through the four chains of tile 0 to 7 in turn, chain 8 holds the top's
+``clk_core`` flops and chain 9 its ``clk_fab`` flops. A chain never mixes the
+two clock domains. A chain never ends on the first stage of a synchronizer, so
+no scan output is driven by a flop that can go metastable in functional
+operation.
+
+Size parameter
+--------------
+
+``P`` in the RTL package is the number of products per tile per cycle. Its
+legal values are 16 and 32, and the ``ID`` register shows it. At P = 16 each
+lane has 8 multipliers, the tile reads one bank a cycle, the lanes read by
+column quarters in the same interleaved order, a block product leaves each
+lane every four cycles and a pass takes 1024 cycles (128 products a cycle for
+the cluster). P = 48 would split a 32-element block into uneven lane steps and
+is not supported. The design is planned at 32, and the first synthesis at 32
+decides whether it stays there.
+
+Throughput
+----------
+
+The testbench's sustained workload measures
+
+    products_per_cycle = (passes x 8 x 16384) / cycles
+
+over back-to-back passes with the stream never starved and ``res_ready`` high.
+The cycles run from the transfer of the first beat of the first measured pass
+to the transfer of the first beat of the pass after the last measured one.
+At full rate every pass takes exactly 512 cycles, so the figure is exactly
+256, and the specification's limit is 256.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+A tile holds four SRAMs of 16.72 x 84 um (5,618 um2) and about 4,000 um2 of
+logic after scan insertion and repair. At 54% utilization that needs
+9,618 / 0.54 = 17,800 um2, planned as 148 x 120 um (17,760 um2, 54.2%).
+
+The four SRAMs stand upright in a row along the tile edge away from the spine,
+in two mirrored pairs whose pins face a shared channel. They take about 67 um
+of the 148 um width plus two pin channels, and 84 of the 120 um height. The
+datapath fills the 36 um band toward the spine and the area beside the
+macros. All signal pins are on the spine-facing edge. The window from about 8
+to 50 um along that edge, measured from the tile's west corner, has no pins,
+because in tiles 1 and 5 it faces the monitor. Every tile is the same hardened
+block, so every tile keeps the window free. Tiles route signals on M1 to M6.
+
+Cluster
+~~~~~~~
+
+The cluster is 700 x 300 um. Its width is 14 bump columns, an even count, so
+the supply pattern continues across the seam into the neighbouring cluster.
+An odd count (13 columns at 650 um) would put two equal bumps side by side at
+every seam.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - y (um)
+   * - tiles 0 to 3 (south row)
+     - 36, 196, 356, 516
+     - 0 to 120
+   * - spine
+     - 0 to 700
+     - 120 to 180
+   * - tiles 4 to 7 (north row, mirrored about x)
+     - 36, 196, 356, 516
+     - 180 to 300
+   * - monitor keep-out, 30 x 30 um
+     - 210 to 240
+     - 135 to 165
+
+Four 148 um tiles with three 12 um channels take 628 um, which leaves end
+margins of 36 um. The monitor sits at x = 225 um, on a bump column and 8 um
+west of a third of the width, centred on the spine. Its keep-out carries
+placement and routing blockages on M1 to M7, so only M8 and M9 cross it. It
+lies over the spine-facing edge of tiles 1 and 5 at local x = 14 to 44 um,
+inside their pin-free window.
+
+The spine leaves 15 um above and below the keep-out for the buses that pass
+it, about 590 nets. On the horizontal layers M4 and M6 (48 and 64 nm pitch)
+each 15 um passage has about 310 + 230 tracks, so the two passages offer about
+1,080 tracks, and the buses need a little over half. M2 is left to the cells.
+
+The activation and weight streams enter at the west end of the spine and the
+results leave at its east end. The AHB-Lite port, the rail handshake, the
+clocks, the resets and the test pins enter at the south edge and reach the
+spine through the centre channel between tiles 1 and 2 (x = 344 to 356 um).
+The top routes signals on M1 to M7. The outline is computed again from
+measured area at RTL freeze with the same rules.
+
+Power
+-----
+
+Bumps
+~~~~~
+
+Bumps are on a 50 um pitch at x = 25, 75, ... 675 um (14 columns) and
+y = 0, 50, ... 300 um (7 rows). The rows at y = 0 and y = 300 are on the
+outline and shared with the clusters to the south and north. The bump at
+column i (x = 25 + 50i) and row j (y = 50j) carries the row's supply when
+i + j is even and VSS when it is odd, so every supply bump has ground bumps on
+all four sides. The row's supply is VDD_AON in the spine row (y = 150) and
+VDD_TILE in every other row. The bump at (225, 150) falls on a VSS site and
+belongs to the monitor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bumps (shared rows counted as half)
+   * - VDD_TILE
+     - 35
+   * - VDD_AON
+     - 7
+   * - VSS
+     - 41, and the monitor's
+
+M8 and M9 carry a mesh of the three nets under the bumps, split between the
+tile regions and the spine. Inside a tile the grid runs from the M1 rails to
+M7 straps, which are the tile's supply pins.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The limit is 3% static drop at 1.25 times the peak workload's power. Static
+drop is proportional to current, so that is 2.4% at the workload's power. The
+tile and the cluster grid are in series, and the budget is split as 0.6%
+inside the tile and 1.8% in the cluster grid.
+
+The peak workload runs every tile at full rate on random data, alternating
+forward and transposed passes. Each SRAM counts 5 mW (the macro's Liberty
+gives about 2.5 mW at 900 MHz and the limits add the rest), which is 160 mW
+for 32 macros. The logic adds about 90 mW (estimate, 222,000 cells), for about
+250 mW in all, of which about 240 mW is on VDD_TILE. At 1.25 times that and
+0.7 V, each VDD_TILE bump carries about 12 mA, and the M8 and M9 straps are
+sized for it. That is about 1.2 W/mm2 over the cluster and 1.7 W/mm2 over the
+tiles (estimates). A single
+feed point per bump gives too much drop at this density, so the IR analysis
+spreads each bump's current over feed points across its pad footprint on the
+straps below it.
+
+Clocks and timing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk_core``
+     - 1.111 ns
+     - 10 ns
+     - 30 ps
+     - 10 ps
+   * - ``clk_fab``
+     - 2.5 ns
+     - 10 ns
+     - 60 ps
+     - 10 ps
+
+The two clocks are asynchronous. ``clk_core`` enters at the south edge, runs
+up the centre channel to the spine and feeds the top's flops and the eight
+tile clock-stop gates, which sit in the spine next to each tile's clock pin.
+The top's tree is balanced to the tile's insertion delay, taken from the
+tile's timing view. ``clk_fab`` feeds only the register port and the fabric
+side of the crossings, near the south edge.
+
+Setup is checked at SS, 0.63 V, 100 C with 5% derates, and hold at every
+corner. The SRAM has only a typical Liberty view, so its timing is derated by
+10% (218 ps clock to output becomes 240 ps). At most 25% of the cells may be
+SLVT.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays apply in the functional mode, in both directions of each
+interface, and are counted from the mean clock arrival at the port registers.
+Stream inputs go straight into a register at the west or east edge, and stream
+outputs leave a register there, so most of each budget below is wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - port delay
+     - left inside the cluster
+   * - activation (``act_*``)
+     - 450 ps
+     - 631 ps
+   * - weight load (``wgt_*``)
+     - 560 ps
+     - 521 ps
+   * - results (``res_*``)
+     - 500 ps
+     - 581 ps
+   * - AHB-Lite (``ahb_*``)
+     - 1.25 ns
+     - 1.19 ns
+
+The tile's ports are registered on both sides of the boundary. The tile is
+constrained with 650 ps input delays and 700 ps output delays against
+``clk_core``, which leaves 431 ps inside the tile from an input pin to its
+port register and 381 ps from its clock pin to an output pin. Flat timing
+across both levels checks the sum.
+
+Scan ports have 2 ns input and output delays in the shift mode. The shift
+mode sets ``scan_en`` and ``test_mode`` to 1, and the functional mode sets
+both to 0.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - exception
+     - reason
+   * - ``clk_core`` to ``clk_fab`` and back
+     - maximum delay of 1.111 ns, clock latency ignored
+     - The clocks are asynchronous. Every such path ends at a synchronizer's
+       first stage or at the held command register, and the Gray-coded
+       ``DISCARDS`` can change every core cycle, so its bits must not skew by
+       more than one core period.
+   * - ``rail_good`` input
+     - false path to its synchronizer
+     - The handshake is asynchronous.
+   * - ``rail_req`` output
+     - maximum delay of 1.111 ns from its register
+     - The handshake is asynchronous, and the bound keeps the port
+       constrained.
+   * - ``rst_core_n``, ``rst_fab_n`` inputs
+     - false path to the asynchronous clear of their synchronizers
+     - Assertion is asynchronous by design. The release leaves the
+       synchronizer and is timed as recovery and removal in its domain.
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released through its own
+two-stage synchronizer. What a reset of one domain alone does, and when each
+port accepts transfers again, is given in "Mondulkiro-MXU interface",
+"Clocks and resets" and "Register port". The tiles have their own reset from
+the sequencer and are always reset on power-up.
