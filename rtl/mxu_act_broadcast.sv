@@ -63,6 +63,9 @@ module mxu_act_broadcast
   logic                    run;
   logic [CREDIT_BITS-1:0]  credit;
   logic [CREDIT_BITS-1:0]  credit_next;
+  logic                    accept_counted;
+  logic [COUNT_BITS-1:0]   accepted;
+  logic [COUNT_BITS-1:0]   accepted_next;
 
   // west input register
   assign accept = act_valid && ready;
@@ -168,12 +171,27 @@ module mxu_act_broadcast
     end
   end
 
-  // ready drops at once with the core reset
+  // Beats of the open pass accepted so far, one cycle ahead of count. A beat
+  // accepted now is discarded if discarding still holds once the beat in the
+  // input register has been seen.
+  assign accept_counted = accept && !(discarding && !(in_valid && in_first) && !act_first);
+  assign accepted_next = accepted + COUNT_BITS'(accept_counted);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !tiles_on || run_start) begin
+      accepted <= '0;
+    end else begin
+      accepted <= accepted_next;
+    end
+  end
+
+  // Clearing run-enable stops the stream at the next pass boundary, so no
+  // pass is left half sent. ready drops at once with the core reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= stay_on && run_enable && (credit_next > CREDIT_BITS'(ready));
+      ready <= stay_on && (run_enable || accepted_next != '0) && (credit_next > CREDIT_BITS'(ready));
     end
   end
 
