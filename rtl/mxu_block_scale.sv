@@ -2,9 +2,9 @@
 // The 16 E8M0 weight scales sit in flops, written whole by a scale beat.
 // In the first step the block's weight scale and the segment's scale are
 // summed while each lane's block product is made positive and its leading
-// one found; in the second the magnitude is shifted up to a 24-bit
-// significand and the exponent of its LSB is formed, biased by 150 like an
-// FP32 operand's (so that an FP32 operand's LSB exponent is its field).
+// one found. In the second the magnitude is shifted up to a 24-bit
+// significand, and the exponent of its LSB is formed with a bias of 150, so
+// that an FP32 operand's LSB exponent equals its exponent field.
 module mxu_block_scale (
   input  logic               clk,
   input  logic               scan_en,

@@ -35,40 +35,44 @@ module mxu_carry_save_tree #(
 
   localparam int LEVELS = level_count();
 
-  logic [WIDTH-1:0] level_rows [LEVELS+1][ROWS];
+  // One array per level, so that no level is read and written through the
+  // same variable.
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    logic [WIDTH-1:0] rows [ROWS];
 
-  assign level_rows[0] = in_rows;
+    if (level == 0) begin : g_input
+      assign rows = in_rows;
+    end else begin : g_reduce
+      localparam int COUNT = rows_at(level - 1);
+      localparam int GROUPS = COUNT / 3;
 
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int COUNT = rows_at(level);
-    localparam int GROUPS = COUNT / 3;
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic [WIDTH-1:0] first;
+        logic [WIDTH-1:0] second;
+        logic [WIDTH-1:0] third;
+        logic [WIDTH-1:0] majority;
 
-    for (genvar group = 0; group < GROUPS; group++) begin : g_group
-      logic [WIDTH-1:0] first;
-      logic [WIDTH-1:0] second;
-      logic [WIDTH-1:0] third;
-      logic [WIDTH-1:0] majority;
+        assign first = g_level[level-1].rows[3*group];
+        assign second = g_level[level-1].rows[3*group+1];
+        assign third = g_level[level-1].rows[3*group+2];
+        assign majority = (first & second) | (first & third) | (second & third);
+        assign rows[2*group] = first ^ second ^ third;
+        assign rows[2*group+1] = {majority[WIDTH-2:0], 1'b0};
+      end
 
-      assign first = level_rows[level][3*group];
-      assign second = level_rows[level][3*group+1];
-      assign third = level_rows[level][3*group+2];
-      assign majority = (first & second) | (first & third) | (second & third);
-      assign level_rows[level+1][2*group] = first ^ second ^ third;
-      assign level_rows[level+1][2*group+1] = {majority[WIDTH-2:0], 1'b0};
-    end
-
-    for (genvar row = 2 * GROUPS; row < ROWS; row++) begin : g_rest
-      if (row - 2 * GROUPS < COUNT - 3 * GROUPS) begin : g_keep
-        assign level_rows[level+1][row] = level_rows[level][row + GROUPS];
-      end else begin : g_empty
-        assign level_rows[level+1][row] = '0;
+      for (genvar row = 2 * GROUPS; row < ROWS; row++) begin : g_rest
+        if (row - 2 * GROUPS < COUNT - 3 * GROUPS) begin : g_keep
+          assign rows[row] = g_level[level-1].rows[row + GROUPS];
+        end else begin : g_empty
+          assign rows[row] = '0;
+        end
       end
     end
   end
 
   for (genvar row = 0; row < OUT_ROWS; row++) begin : g_out
     if (row < ROWS) begin : g_row
-      assign out_rows[row] = level_rows[LEVELS][row];
+      assign out_rows[row] = g_level[LEVELS].rows[row];
     end else begin : g_zero
       assign out_rows[row] = '0;
     end
