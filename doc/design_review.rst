@@ -35,9 +35,11 @@ Plan review
      - Each lane reads by column halves (first row low, second row low,
        first row high, second row high) and keeps two half sums. The
        align-and-add accepts a block product in any cycle.
-     - ``test=workload`` at full rate with different weights in every row,
-       bit-exact against the model, measuring exactly 256 products a cycle;
-       the strip buffer's overwrite assertion in every run.
+     - ``test=workload``: six back-to-back passes at full rate on weights
+       whose strip rows and half rows all differ, bit-exact against the
+       model. Passes 1 to 4 take 512 cycles each and give
+       ``products_per_cycle`` 256. The strip buffer's overwrite assertion is
+       compiled into every run.
    * - R2
      - The cluster outline did not close.
      - Two 133 um tiles and a 50 um spine need 316 um of a 300 um outline.
@@ -49,9 +51,10 @@ Plan review
        of the monitor), bump rows at y = 0 to 300 um in 50 um steps, the
        monitor centred at x = 225 um under a bump. The width was later
        changed again (L3).
-     - Floorplan check in CI on the placed top (outline, channels, spine,
-       keep-out, bump map) and the top's global route without overflow
-       beside the monitor: open, floorplan stage.
+     - Floorplan check of the placed top (outline, channels, spine,
+       keep-out, bump map) and the top's global route beside the monitor.
+       Both scripts exist, but CI checks only the tile's floorplan: open,
+       floorplan check in CI.
    * - R3
      - The pass direction is known too late.
      - The first beat of a transposed pass reaches the tile's queue in cycle
@@ -62,8 +65,9 @@ Plan review
        and the controller takes each strip's direction from the queued tags
        of its segment when it selects the strip.
      - ``test=workload`` with alternating directions: exactly 512 cycles a
-       pass. ``test=stalls`` with the stream throttled to the lanes' rate
-       shows the gap that the specification states.
+       pass. ``test=stalls``: a pass at exactly the lanes' rate takes 512
+       cycles, one at that rate with extra gaps takes 512 cycles plus its
+       gap cycles, and both end 38 cycles after their last beat.
    * - R4
      - A stall loses the SRAM read.
      - The macro model drives unknowns while ``ce_in`` is low, and a write
@@ -73,10 +77,12 @@ Plan review
      - Every read is captured in the pair register in the cycle it arrives.
        A stall holds the stages after that register together. No weight
        write reaches a bank while a pass is in flight.
-     - ``test=stalls``: gaps of 1 to 3 cycles at each of the four strip
-       phases, ``res_ready`` low for 1 to 40 cycles, weight beats offered
-       during stalls, bit-exact against the model. The same on the netlist:
-       open, gate simulation stage.
+     - ``test=stalls``: five passes with random activation gaps (1 to 3
+       cycles at and above the lanes' rate, 0 to 3 at full rate, and 16 to 40
+       cycles that drain the queues), ``res_ready`` low for 1 to 40 cycles at
+       random, and a weight update offered during two passes, bit-exact
+       against the model. The gaps fall at random strip phases, not at each
+       phase in turn. The same on the netlist: open, gate-level simulation.
    * - R5
      - A power-down in mid-pass leaves stale state.
      - After the clamp the top still holds segment 76 and some result words.
@@ -90,9 +96,12 @@ Plan review
        off. After the reload and run-enable the top discards beats until
        ``act_first`` and counts them. The project's simulations use an SRAM
        model that loses its contents at power-down.
-     - ``test=power_cycle`` with the clamp at every beat phase, with and
-       without a pending beat, with words in the merge stages. The netlist
-       power-cycle simulation: open, final netlist stage.
+     - ``test=power_cycle``: power-down in mid-pass at three beat phases,
+       one cycle apart (twice with a beat pending and words held in the
+       result path, once with the stream idle), then a reload, discards up to
+       the next ``act_first`` and two passes bit-exact. The bench's SRAM model
+       loses its contents with the rail. The netlist simulation with the tile
+       outputs forced unknown: open, netlist power-cycle simulation.
    * - R6
      - A reset of one domain alone breaks a handshake.
      - A core reset drops ``rail_req`` for a few cycles, and the sequencer
@@ -106,10 +115,14 @@ Plan review
        ``rail_good`` falling while on as a fault (clamp, then off). The
        AHB-Lite slave holds ``ahb_hreadyout`` low until its reset
        synchronizer has released.
-     - ``test=core_reset`` and ``test=fab_reset``: each reset alone in mid
-       traffic, with a regulator model of microsecond delays, and an access
-       in each of the first three cycles after the reset ends.
-       ``test=rail_fault``: ``rail_good`` drops while on.
+     - ``test=core_reset``: a core reset in mid-pass with weights and a
+       command in flight and a regulator model of 1.0 to 1.4 us, reads during
+       it and at the first ``clk_fab`` edge after it, no beat taken while
+       off, then power-up, reload and bit-exact passes. ``test=fab_reset``:
+       writes completed with the pin low and at edges 1 to 4 after its
+       release, reads 0 to 4 cycles after a reset in mid-traffic, and a
+       command cut at four delays. ``test=rail_fault``: ``rail_good`` drops
+       while on; ``test=registers``: while powering up.
    * - R7
      - The shift mode had no test controls.
      - Shifting 0101 through chains that hold the sequencer and the reset
@@ -119,9 +132,12 @@ Plan review
      - With ``test_mode`` high, resets come from the pins, clock gates are
        enabled for test, the clamps pass, ``rail_req`` is held high and the
        sequencer keeps its state. No chain mixes clock domains.
-     - ``test=test_mode`` on RTL. The scan shift simulation through every
-       chain of both levels, checking that ``rail_req``, the tile resets and
-       the clamp enable stay constant: open, scan stage.
+     - ``test=test_mode`` on RTL: test mode with the sequencer off and in
+       mid-traffic (``rail_req`` held, no state change, no event), and a
+       core reset from the pin in test mode. The scan shift and capture
+       simulation through every chain of both levels, checking that
+       ``rail_req``, the tile resets and the clamp enable stay constant:
+       open, scan shift and capture simulation.
    * - R8
      - Converting a block to FP32 before the add overflows or rounds twice.
      - A block of -2^127 and then one of 2^128 give +infinity, where the sum
@@ -130,10 +146,11 @@ Plan review
      - high
      - The integer block product and its exponent enter the align-and-add
        unrounded, and each addition rounds once, to nearest even.
-     - ``test=numerics``: directed cases at the overflow and underflow edges
-       and with NaN scales, and random cases with exponent sums near the
-       limits, bit-exact against the model. The reference model's own tests
-       hold the model to hand-worked values.
+     - ``test=numerics``: seven passes of directed cases at the overflow and
+       underflow edges and with NaN scales, and random cases with exponent
+       sums near the limits, bit-exact against the model. The reference
+       model's own tests (``make model-test``, in CI) hold the model to
+       hand-worked values.
    * - R9
      - The IR budget does not close with one feed point per bump.
      - At 1.3 to 1.6 W/mm2 the platform's measured 2.7% drop at one feed
@@ -147,7 +164,7 @@ Plan review
      - ``signoff`` IR check at both levels with the pad-footprint feeds, and
        the project's combined IR script (tile plus cluster drop at 1.25 times
        peak power against 3%, each SRAM counted at no less than 5 mW): open,
-       power grid stage.
+       IR maps with the combined-IR script.
 
 Later review
 ------------
@@ -172,8 +189,9 @@ Later review
      - ``rail_good`` is the four-phase acknowledge of this cluster's own
        ``rail_req``. The chip's rail controller returns it low after
        ``rail_req`` falls, whether or not the rail goes down.
-     - ``test=power_cycle`` with the bench's regulator model holding the
-       rail on.
+     - ``test=power_cycle``: the bench's regulator model holds VDD_TILE up
+       and returns ``rail_good`` low; the cluster reaches off and powers up
+       again with the rail still on.
    * - L2
      - A transfer taken during the fabric reset completed silently.
      - With ``ahb_hready`` driven by another slave, the bus completes an
@@ -184,8 +202,10 @@ Later review
      - The slave leaves reset through a two-cycle ERROR response. If
        ``ahb_hready`` is high in its first cycle, the data phase on the bus
        is not this slave's, so the second cycle is dropped.
-     - ``test=fab_reset`` with ``ahb_hready`` driven separately from
-       ``ahb_hreadyout``.
+     - ``test=fab_reset``: the bench's ``ahb_hready`` follows
+       ``ahb_hreadyout`` only while the data phase is this slave's. Writes
+       completed with the pin low and at edges 1 and 2 are refused with
+       ERROR and have no effect, and those at edges 3 and 4 are served.
    * - L3
      - The 650 um width does not repeat on the bump map.
      - 650 um holds 13 bump columns, an odd count. Side by side, two
@@ -193,8 +213,8 @@ Later review
        falls on the other's VDD_TILE sites.
      - high
      - The cluster becomes 700 x 300 um with 14 bump columns (A1).
-     - Floorplan check in CI (outline and bump map on the placed top): open,
-       floorplan stage. IR maps of both rails: open, power grid stage.
+     - Outline and bump map of the placed top: open, floorplan check in CI.
+       IR maps of both rails: open, IR maps with the combined-IR script.
    * - L4
      - Weight beats could change a pass already accepted.
      - ``wgt_ready`` fell only while activation beats of a pass were still
@@ -204,8 +224,10 @@ Later review
      - high
      - ``wgt_ready`` is low from a pass's first beat until its last result
        word has left the cluster.
-     - ``test=reload``: a reload offered directly after the last activation
-       beat, results bit-exact against the old weights.
+     - ``test=reload``: a reload offered in the cycle after the last
+       activation beat of a pass is held off until that pass's last result
+       word, which is bit-exact against the old weights. The next two
+       passes are bit-exact against the new ones.
    * - L5
      - Run-enable survived a core reset.
      - Power-on and run-enable were kept in the fabric domain. After a core
@@ -216,7 +238,10 @@ Later review
      - Power-on and run-enable live in the core domain, are written by
        commands through the crossing, and are cleared on a core reset and
        whenever the sequencer leaves its on state.
-     - ``test=core_reset`` and ``test=registers``.
+     - ``test=core_reset``: ``CTRL`` and ``STATUS`` show the tiles off and
+       run disabled during and after the reset, ``EVENTS`` and ``DISCARDS``
+       read zero after it, and no beat is taken until power-up and
+       run-enable. ``test=registers``: reset values, commands and refusals.
    * - L6
      - The tiles got no clock in scan capture.
      - The tile clock-stop gates took their test enable from ``scan_en``. In
@@ -226,9 +251,9 @@ Later review
      - high
      - The eight tile clock-stop gates take their test enable from
        ``test_mode``. The gates inside the tiles stay on ``scan_en``.
-     - ``test=test_mode`` checks with ``test_mode`` high and ``scan_en`` low
-       that the tile clocks run. One capture cycle in the scan simulation:
-       open, scan stage.
+     - ``test=test_mode``: a pass goes on with ``test_mode`` high and
+       ``scan_en`` low and finishes bit-exact, so the tile clocks run. A
+       capture cycle: open, scan shift and capture simulation.
 
 Outline change
 --------------
@@ -256,5 +281,5 @@ Outline change
      - none found
      - No change beyond the outline, the bump map and the pin window. The
        longer hop is within one cycle on paper.
-     - Floorplan check in CI: open, floorplan stage. The hop's timing in the
-       first placed top: open, top placement stage.
+     - Outline and pin window: open, floorplan check in CI. The hop's timing
+       in the placed top: open, timing of the placed top.

@@ -46,14 +46,16 @@ A reset of one domain alone has these effects:
   with the clamps on, the tile clocks stopped, the tile reset asserted and
   ``rail_req`` low. The tiles therefore lose their weights. After the reset
   ends the tiles stay off until software writes a power-on command.
-  ``act_ready`` and ``wgt_ready`` are low from the assertion of the reset
-  until the tiles are on again (and, for ``act_ready``, run is enabled). A
+  ``act_ready``, ``wgt_ready`` and ``res_valid`` are low from the assertion
+  of the reset until the tiles are on again (and, for ``act_ready``, run is
+  enabled). A
   command that was in flight across the crossing when the core reset began is
   either applied whole after the reset ends, or not at all.
 * ``rst_fab_n`` alone clears the register port and the fabric side of the
   crossings. It leaves the core domain, the sequencer and the rail untouched.
   A command in flight across the crossing is either applied whole or dropped
-  whole. While the fabric domain is in reset, ``ahb_hreadyout`` is low.
+  whole. While the fabric domain is in reset, ``ahb_hreadyout`` is low, and
+  the transfers around the reset are served as given in "Register port".
 
 Streams
 -------
@@ -61,7 +63,9 @@ Streams
 All three streams use valid/ready on ``clk_core``. A beat is transferred in a
 cycle in which both valid and ready are high. Valid, once high, must stay high
 with its payload unchanged until the beat is transferred. Ready may rise and
-fall at any time and never depends on valid in the same cycle.
+fall at any time and never depends on valid in the same cycle. The one
+exception is a power-down, at which ``res_valid`` falls without a transfer
+(see "Quiet ports").
 
 Activation stream (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,10 +124,11 @@ Passes follow each other without a gap as long as the upstream keeps
 stream can deliver one every two.
 
 ``act_ready`` is high only when the tiles are on, run is enabled (register
-``CTRL``) and the tiles' segment queues have room. After run is enabled, the
-cluster accepts beats and discards them until the first beat whose
-``act_first`` is high; each discarded beat increments the register
-``DISCARDS``.
+``CTRL``) or a pass is still being finished, and the tiles' segment queues
+have room. After run is enabled, the cluster accepts beats and discards them
+until the first beat whose ``act_first`` is high. Each discarded beat
+increments the register ``DISCARDS``. Discarded beats take no room in the
+queues, so they can be accepted in every cycle.
 
 Weight-load stream (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,7 +178,10 @@ wins.
 
 ``wgt_ready`` is high only when the tiles are on and no pass is in flight. A
 pass is in flight from the transfer of its first beat until its last result
-word (all eight tiles) has been transferred on the result stream. Weights and
+word (all eight tiles) has been transferred on the result stream.
+``wgt_ready`` is also low in the cycle after any activation beat is
+transferred, because the cluster recognises a pass's first beat only in the
+cycle after its transfer. Weights and
 scales therefore never change under a pass that has started, including one
 whose activation beats have all been accepted. A weight beat transferred in
 the same cycle as the first activation beat of a pass is written before the
@@ -281,17 +289,40 @@ its address is not word aligned, or when it writes ``CTRL`` or ``EVENTS``
 while an earlier command is still pending. An address that maps no register
 reads as zero and ignores writes, with OKAY.
 
-While ``rst_fab_n`` is asserted and during the two cycles of its
-synchronizer, ``ahb_hreadyout`` is low and ``ahb_hresp`` is low. A bus may
-still complete an address phase to this slave in that time, driven by another
-slave's ready. To refuse such a transfer visibly, the slave leaves reset by
-driving a two-cycle ERROR response. In its first cycle (``ahb_hreadyout``
-low, ``ahb_hresp`` high), a high ``ahb_hready`` shows that the data phase on
-the bus is not this slave's, so the second cycle is dropped and an address
-phase taken in that cycle is served normally. Otherwise the second cycle
-follows (``ahb_hreadyout`` and ``ahb_hresp`` high) and the slave is then
-ready for normal transfers. A bus that did not select the slave ignores its
-response.
+While ``rst_fab_n`` is asserted, and until its synchronizer releases at the
+second ``clk_fab`` edge after the pin rises, ``ahb_hreadyout`` and
+``ahb_hresp`` are both low. A bus may still complete an address phase to this
+slave in that time, driven by another slave's ready. Such a transfer is
+refused, and to show it the slave leaves reset through a two-cycle ERROR
+response. In its first cycle (``ahb_hreadyout`` low, ``ahb_hresp`` high), a
+high ``ahb_hready`` shows that the data phase on the bus is not this slave's,
+so the second cycle is dropped. Otherwise the second cycle follows
+(``ahb_hreadyout`` and ``ahb_hresp`` high) and ends the refused transfer. A
+bus that did not select the slave ignores the response.
+
+Counted in ``clk_fab`` edges after the pin rises, an address phase to this
+slave is served as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address phase completed
+     - slave's response in that cycle
+     - outcome
+   * - while the pin is low, or at edge 1 or 2
+     - ``ahb_hreadyout`` 0, ``ahb_hresp`` 0
+     - refused with ERROR, no effect
+   * - at edge 3 (first ERROR cycle, ``ahb_hready`` high)
+     - ``ahb_hreadyout`` 0, ``ahb_hresp`` 1
+     - served normally
+   * - at edge 4 or later
+     - normal
+     - served normally
+
+A transfer whose data phase is under way when ``rst_fab_n`` is asserted also
+ends with this ERROR response and has no effect. A write whose data phase
+has ended before the reset is a command in flight and is applied whole or
+dropped whole (see "Commands").
 
 Registers
 ~~~~~~~~~
@@ -397,17 +428,31 @@ Registers
 ``DISCARDS`` is a 16-bit count in bits [15:0] that stops at 0xFFFF. It is
 cleared by a core-domain reset and when run is enabled.
 
+A flag of ``EVENTS`` that is set in the same core cycle as a write clears it
+stays set.
+
 Every core-domain field that the register port reads crosses to ``clk_fab``
 through a two-stage synchronizer for each bit (``DISCARDS`` in Gray code), so
 a read reflects the core domain with a delay of two to three ``clk_fab``
 cycles, and two fields that change in the same core cycle may be seen a read
 apart. While the core domain is in reset, every core-domain field reads as 0.
 
+A count of ``DISCARDS`` changes one bit of its Gray code, so a read returns the
+old or the new count. A clear changes several bits at once, so a read whose
+synchronizers sample during the clear (up to three ``clk_fab`` cycles after
+the core cycle of the clear) can return a mix of the old count and zero. A
+read that starts later returns the true count.
+
 Commands. A write to ``CTRL`` or ``EVENTS`` is a command to the core domain.
 The fabric side holds the command and its data stable and passes it through a
-four-phase request and acknowledge handshake; ``CTRL.pending`` is high until
-the acknowledge returns. A second command while one is pending is answered
-with ERROR and dropped. The core domain applies a command in a single cycle:
+four-phase request and acknowledge handshake. ``CTRL.pending`` is high from
+the data phase of the write until the acknowledge has been seen low again and
+four ``clk_fab`` cycles have passed since the request fell, whichever is
+later. The four cycles are there for a request cut short by a fabric reset,
+which the core domain can still acknowledge about three cycles later. That
+acknowledge must not be taken for the next command's. A second command while
+one is pending is answered with ERROR and dropped. The core domain applies a
+command in a single cycle:
 
 * ``CTRL`` with ``power_on`` 1: the sequencer powers the tiles up from off.
   In any other state the request is kept and acted on when the sequencer
@@ -417,13 +462,20 @@ with ERROR and dropped. The core domain applies a command in a single cycle:
 * ``CTRL`` with ``run_enable`` 1: taken only while the tiles are on; the
   discard counter is cleared and the cluster discards beats until
   ``act_first``. Writing 1 while run is already enabled changes nothing.
+  Writing 1 while a pass stopped by an earlier 0 is still being finished
+  lets that pass go on: nothing is discarded and the count is not restarted.
 * ``CTRL`` with ``run_enable`` 0: the cluster stops accepting activation
   beats at the next pass boundary. A pass of which some beats were accepted
   is taken to its end first, so no pass is ever left half sent.
 * ``EVENTS``: each flag written with 1 is cleared.
 
-Power-on and run-enable are cleared by a core-domain reset, by a rail fault
-in any state, and whenever the sequencer leaves its on state for any reason.
+Power-on and run-enable are cleared by a core-domain reset, by a rail fault,
+and whenever the sequencer leaves its on state for any reason. A ``CTRL``
+write applied in the same core cycle as a rail fault, or as the sequencer
+leaving its on state, still sets ``power_on`` to the written value, while
+run-enable is cleared. A power-on written then survives: the sequencer
+completes its power-down, sets ``rail_fault`` if that was the cause, and
+powers the tiles up again once it is off with ``rail_good`` low.
 
 Rail handshake (south edge)
 ---------------------------
@@ -454,11 +506,32 @@ reset asserted for 16 cycles, releases the tile reset, and then releases the
 clamps. Power-down: clamp, clear every valid bit of the top's activation,
 weight and result pipelines, stop the tile clocks, assert the tile reset,
 drop ``rail_req``, wait for ``rail_good`` low, off. If ``rail_good`` falls
-while the tiles are powering up or on, the sequencer clamps at once, sets
-``rail_fault`` and powers down.
+after it was seen high (tiles powering up or on), the sequencer sets
+``rail_fault``, clamps and powers down. The clamp comes at the third
+``clk_core`` edge after the fall, or at the fourth when the fall comes too
+close to an edge for the synchronizer's first stage to take it.
 
-While the tiles are off or in transition, ``act_ready`` and ``wgt_ready`` are
-low, the top drives every tile input low, and no result leaves the cluster.
+Quiet ports
+~~~~~~~~~~~
+
+``act_ready``, ``wgt_ready`` and ``res_valid`` are low:
+
+* while ``rail_req`` is low, and while the core domain is in reset (all three
+  fall as soon as ``rst_core_n`` is asserted),
+* from the rise of ``rail_good`` through the 16 tile reset cycles until the
+  tiles are on. The earliest cycle in which ``wgt_ready`` can be high is the
+  second ``clk_core`` cycle of the sequencer's on state,
+* from the clamp on, that is from the first cycle of a power-down, including
+  one after a rail fault.
+
+In the cycle before the clamp a transfer can still take place on any of the
+three streams. A result word that is valid at the clamp and not yet
+transferred is dropped: ``res_valid`` falls without a transfer, because the
+power-down rule wins over the stream rule. Its pass is abandoned like every
+pass in flight.
+
+While the tiles are off or in transition, the top also drives every tile
+input low, and no result leaves the cluster.
 
 Test
 ----
@@ -542,7 +615,9 @@ passes an AND clamp in the top.
    * - ``res_pop``
      - in
      - 1
-     - takes the head word
+     - takes the head word in the cycle it is high. The head moves at once,
+       so the next word, if any, drives ``res_*`` in the next cycle.
+       ``res_pop`` is never high while ``res_valid`` is low.
    * - ``res_full``
      - out
      - 1
@@ -552,9 +627,6 @@ passes an AND clamp in the top.
      - 
      - the tile's four scan chains
 
-The top meters the activation stream with a credit count in beats. It
-starts at twice the queue's size in segments, is charged one for each beat
-sent to the tiles, and is refunded two for each ``act_credit`` pulse. ``run``, ``act_*`` and
-``wgt_*`` reach all eight tiles in the same cycle, and the activation latency
-from the west pins to the tail of each tile's segment queue is four cycles:
-input register, spine register, tile port register, queue.
+``run``, ``act_*`` and ``wgt_*`` reach all eight tiles in the same cycle. How
+the top meters the activation stream with ``act_credit`` and stops the tiles
+with ``run`` is given in the specification, "Lockstep and stalls".

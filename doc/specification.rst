@@ -181,17 +181,29 @@ Hardware form
 
 Since p has a magnitude of at most 2^19, every block value is exact as a 24-bit
 significand with a 10-bit signed exponent, so the accumulator is an ordinary
-floating-point adder with a wider exponent range on one input. The exponent sum
-stage forms ew + ea - 254, takes the block product to sign and magnitude, and
-normalizes the magnitude to a 24-bit significand, adding the leading-zero count
-to the exponent. A scale of 255 sets the block's NaN flag.
+floating-point adder with a wider exponent range on one input. Exponents in
+the hardware are those of the significand's LSB, biased by 150, so that the
+LSB exponent of an FP32 operand equals its exponent field (1 for zeros and
+subnormals).
 
-The align-and-add takes the larger operand by exponent, shifts the other one
-right into 24 bits plus guard, round and sticky bits, adds or subtracts,
-normalizes, and rounds to nearest even at 24 significant bits or at 2^-149,
-whichever is coarser. The first block of an output adds to +0 in place of the
-accumulator, so no cycle is spent clearing it. An accumulator at zero takes
-the exponent of 2^-126 for the alignment, so a tiny block rounds at 2^-149.
+The block scale works in two steps. The first adds ew and ea, sets the NaN
+flag for a scale of 255, takes the block product to sign and magnitude and
+finds its leading one. The second shifts the magnitude up to a 24-bit
+significand and forms the LSB exponent, ew + ea - 127 plus the position of
+the leading one. A block product of zero gets the lowest exponent, so that it
+never sets the alignment.
+
+The align-and-add is also two steps. The first reads the accumulator (or +0
+for segment 0, with the LSB exponent of the smallest normal, so that a tiny
+first block rounds at 2^-149), shifts the operand with the smaller exponent
+right into 24 bits plus guard, round and sticky bits, and adds or subtracts
+the magnitudes. The second normalizes, rounds to nearest even at 24
+significant bits or at 2^-149, whichever is coarser, detects overflow to
+infinity and writes the accumulator. The normalizing shift stops at 2^-149,
+which gives gradual underflow. Shifts of 0, 1 and 2 are rounded in parallel,
+and a longer shift only follows a cancellation, which is exact. Each
+accumulator is kept as sign, exponent, 24-bit significand and infinity and
+NaN flags, and is packed into FP32 on its way to the result buffer.
 
 Tile schedule
 -------------
@@ -269,13 +281,16 @@ activation in a cycle:
      - row 3, elements 16 to 31
      - elements 16 to 31
 
-Each lane keeps two 20-bit half sums and adds the halves of a row into its
-block product, so a strip takes four cycles and a pass 512.
+Each lane makes two 20-bit half sums per row, so a strip takes four cycles
+and a pass 512. The half sums are not kept in registers of their own. The
+lane's sum register holds the low half of a row for one cycle, and the high
+half of the same row, two cycles behind it, adds it back in (see "Lane
+arithmetic" below).
 
 The buffer is single, and this read order is what lets it be. The next strip's
 pairs overwrite the buffer while the lanes still read the current strip. The
-table below counts cycles from the write of pair 0, and a write is visible
-from the next cycle.
+table below counts cycles from the write of pair 0. A write is visible from
+the next cycle, and a read in the cycle of a write still sees the old entry.
 
 .. list-table::
    :header-rows: 1
@@ -285,32 +300,51 @@ from the next cycle.
      - lane reads
    * - 0
      - pair 0 (elements 0 to 7)
-     -
+     - previous strip, rows 1 and 3, low half
    * - 1
      - pair 1 (8 to 15)
-     -
+     - previous strip, rows 0 and 2, high half
    * - 2
      - pair 2 (16 to 23)
-     - rows 0 and 2, low half
+     - previous strip, rows 1 and 3, high half
    * - 3
      - pair 3 (24 to 31)
-     - rows 1 and 3, low half
+     - rows 0 and 2, low half
    * - 4
      - next strip, pair 0
-     - rows 0 and 2, high half
+     - rows 1 and 3, low half
    * - 5
      - next strip, pair 1
-     - rows 1 and 3, high half
+     - rows 0 and 2, high half
    * - 6
      - next strip, pair 2
+     - rows 1 and 3, high half
+   * - 7
+     - next strip, pair 3
      - next strip, rows 0 and 2, low half
 
-The low half of every row is read by cycle 3, before the next strip's pair 0
-becomes visible in cycle 5. The high half is first read in cycle 4, once
-pair 3 is visible. Reading a row's two halves back to back would need the
-high half of row 0 in cycle 3, before pair 3 is visible, and starting a cycle
-later would read the low half of row 1 in cycle 5, after the next strip has
-overwritten its elements 0 to 7.
+Rows 1 and 3 read elements 0 to 7 for the last time in cycle 4, as the next
+strip's pair 0 overwrites them, and elements 16 to 23 in cycle 6, as pair 2
+overwrites them. The order has no slack there, and the strip buffer asserts
+it in every simulation. Reading a row's two halves back to back from cycle 3 would read
+the high half of row 0 in cycle 4 and the low half of row 1 in cycle 5, after
+the next strip's pair 0 has replaced its elements 0 to 7.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+A lane has three stages. The first selects one half row of weights and one
+half of the segment, forms the Baugh-Wooley partial products of its 16
+products (eight rows each, plus one constant row that carries their sign
+corrections), and reduces these 129 rows to 12 with 3:2 carry-save
+compressors. The second reduces the 12 rows to two, and on a high half it
+takes the row's low half sum from the sum register as a 13th row. The third
+adds the two rows with a 21-bit Kogge-Stone adder into the sum register, so
+the register holds a low half sum after the first two phases and the row's
+block product after the last two. The wide adders of the tile (lane sum,
+negation, exponent difference, significand add and rounding increment) are
+all one Kogge-Stone adder, which gives a + b and a + b + 1 together. The
+short exponent adders are left to synthesis.
 
 Accumulators and results
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,7 +363,9 @@ Tile pipeline
 -------------
 
 Cycles are counted from the address stage of a strip's first pair. Each stage
-is one cycle and ends in a register unless the table says otherwise.
+is one cycle and ends in a register. A cycle range gives the stage's cycles for
+pairs 0 to 3, or for the strip's first and second row where the stage works
+on block products.
 
 .. list-table::
    :header-rows: 1
@@ -339,12 +375,11 @@ is one cycle and ends in a register unless the table says otherwise.
      - work
    * - -1
      - strip select
-     - the controller steps its counters (pass direction, repeat, segment,
-       pair) to the next strip, taking the direction from the segment's tags
-       in the queue
+     - the controller takes the tags of the oldest complete segment in the
+       queue (direction, repeat, segment, scale) into its address stage
    * - 0 to 3
      - address
-     - one pair a cycle, whose word addresses drive two banks and are
+     - one pair a cycle, bank selects and word addresses for two banks,
        registered in the macro
    * - 1 to 4
      - SRAM read
@@ -353,33 +388,53 @@ is one cycle and ends in a register unless the table says otherwise.
    * - 2 to 5
      - strip buffer
      - the pair register writes its column group of all four rows
-   * - 4 to 7
-     - operand select and partial products
-     - each lane selects a half row and the half-segment from the segment
-       register (loaded at the end of cycle 3) and forms 16 products
+   * - 4
+     - segment register
+     - the segment moves from the queue to the segment register and frees
+       its queue entry; ``act_credit`` pulses in cycle 5
    * - 5 to 8
-     - tree and half sum
-     - 16-input adder tree into a 20-bit half sum
-   * - 8, 9
-     - block sum
-     - low and high half sums of one row into a 21-bit block product
-       (first row in cycle 8, second in cycle 9)
-   * - 9, 10
-     - exponent sum and normalization
-     - ew + ea - 254, sign and magnitude, leading-zero count, NaN flag
-   * - 10, 11 and 11, 12
-     - align and add
-     - stage 1 aligns with guard, round and sticky bits, and stage 2 adds,
-       normalizes, rounds and writes the accumulator
+     - products
+     - each lane selects a half row and a half segment, forms 16 products as
+       partial-product rows and compresses them to 12 rows
+   * - 6 to 9
+     - tree
+     - 12 rows (13 with the fed-back low half sum) compressed to two
+   * - 7 to 10
+     - lane sum
+     - Kogge-Stone add into the sum register: low half sums in cycles 7 and
+       8, block products of the first and second row in cycles 9 and 10
+   * - 10, 11
+     - block scale, first step
+     - weight scale by block number, ew + ea, NaN flag, sign and magnitude,
+       leading one
+   * - 11, 12
+     - block scale, second step
+     - 24-bit significand and LSB exponent
    * - 12, 13
+     - accumulate, first step
+     - accumulator read (+0 for segment 0), alignment, add or subtract
+   * - 13, 14
+     - accumulate, second step
+     - normalization, rounding, accumulator write
+   * - 15
      - result buffer
-     - after segment 3, the rounded value is written into its slot of the
-       word being assembled
+     - after segment 3, the four accumulators are written into the low half
+       (even repeat) or the high half (odd repeat) of the tail word
 
-The controller reads the strip's direction five cycles before its first
-products, which is the lookahead that the segment queue must cover. The tile's
-latency from the first beat of a pass entering the queue to its first result
-word at the head of the result buffer is about 45 cycles at full rate.
+Each accumulator is read in cycle 12 or 13 and written at the end of the next
+cycle, and the same row of the next strip reads it four cycles later, so the
+loop is two cycles long with two cycles to spare. The result buffer reads the
+accumulators in cycle 15, after the last write at the end of cycle 14 and
+before the next strip's first write at the end of cycle 17.
+
+The controller reads a strip's tags in cycle -1, six cycles before its first
+products, and this is the lookahead that the segment queue must cover. From
+the transfer of a pass's first beat at the west pins in cycle A, with the
+queues empty, the beat is in the queue in cycle A + 4, the first strip is
+selected in cycle A + 5 once the second beat has arrived, and the first
+result word (repeats 0 and 1) is at the head of the tile's result buffer in
+cycle A + 50. At the lanes' rate the last result word of a pass leaves the
+cluster 38 cycles after the transfer of the pass's last beat (``test=stalls``).
 
 Lockstep and stalls
 -------------------
@@ -396,20 +451,47 @@ port register, and a segment register that holds the segment in use. A
 segment leaves the queue for the segment register at the end of the cycle
 before its strip's first products, and the tile then pulses ``act_credit``.
 
-The top meters the stream with a credit count kept at the west edge. It starts
-at eight beats, loses one for every beat accepted, and gains two for every
-credit pulse. ``act_ready`` is high while the count is above zero, the tiles
-are on and run is enabled. Beats discarded while waiting for ``act_first``
-never reach the tiles and take no credit. A credit pulse reaches the count
-three cycles after the segment leaves the queue, and a beat reaches the queue
-four cycles after it is accepted. With four segments of credit the queue holds
-the next strip's segment three cycles before the controller needs it, so the
-stream never limits the lanes if the upstream keeps ``act_valid`` high.
+The top meters the stream with a credit count of queue beats, kept at the
+west edge. It starts at eight beats, is charged one when a beat leaves the
+west input register toward the tiles, and is refunded two in a cycle in which
+all eight tiles pulse ``act_credit``. Beats discarded while waiting for
+``act_first`` never reach the tiles and are not charged. ``act_ready`` comes
+from a register, and while it is high the count keeps one credit in hand for
+the beat that may be accepted in the current cycle and is charged only in
+the next.
 
-A stream that delivers exactly one segment every four cycles also keeps the
-lanes busy once the first strip has started, but then nothing is queued ahead,
-and every cycle in which the stream falls behind is a cycle lost by the
-lanes.
+The round trip, counted in the cycles of the tile pipeline above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 4
+     - the segment register loads and the queue entry is free
+   * - 5
+     - ``act_credit`` pulses at the tile's output register
+   * - 6
+     - the top's feedback register sees all eight pulses, and the refund
+       enters the count and the ready register
+   * - 7, 8
+     - ``act_ready`` is high, and the two beats of a segment are accepted
+   * - 11, 12
+     - the two beats are in the queue, and the segment is complete in cycle
+       12
+   * - 15
+     - the strip four strips later is selected, using that segment
+
+The queue therefore holds each strip's segment three cycles before the
+controller needs it, and the stream never limits the lanes while the upstream
+keeps ``act_valid`` high.
+
+A stream that delivers exactly one beat every two cycles also keeps the lanes
+busy once the first strip has started, but then nothing is queued ahead, and
+every cycle by which the stream falls behind is a cycle lost by the lanes. A
+pass at that rate takes 512 cycles plus its gap cycles, and its last result
+leaves as long after its last beat as without the gaps (``test=stalls``
+checks both).
 
 Strip start
 ~~~~~~~~~~~
@@ -421,21 +503,25 @@ therefore stops starting strips in the same cycle and drains its results, and
 the gap moves down the pipeline as a whole number of strips. A strip is never
 split: its four pairs are addressed in four consecutive running cycles.
 
-The tile restarts its strip counters at a segment whose first beat carries
-``act_first``. A pass that was cut short, because run was disabled before all
-its beats were accepted, therefore cannot shift the strips of the next one.
+The tile numbers the segments of a pass from the ``act_first`` that the top
+regenerates from its own beat count, so the tile and the top always agree on
+where a pass starts.
 
 Run and stall
 ~~~~~~~~~~~~~
 
 The top drives ``run`` low while any tile's result buffer is full, and while
-the tiles are not on. ``run`` leaves a register at the west edge in the same
-cycle as the beats accepted with it, and passes the same spine and tile port
-registers, so it reaches all tiles in the same cycle.
+the tiles are not on. The eight ``res_full`` outputs are ORed into a
+feedback register, ``run`` is a register at the west edge, and it then passes
+a spine register and the tile port register like an activation beat. When a
+push fills a tile's result buffer at the end of cycle t, ``res_full`` is high
+in cycle t + 1 and the tile port register holds ``run`` low from cycle t + 5.
+``run`` rises again with the same latency after ``res_full`` falls.
 
 Inside the tile, ``run`` enables the strip select and address stages. The
-pair register and every stage after it are enabled by ``run`` delayed by one
-cycle, so a read in the macro is captured in the pair register in exactly the
+pair register loads in every cycle that follows a read, and every stage after
+it is enabled by ``run`` delayed by one cycle, which is high in that same
+cycle. So a read in the macro is captured in the pair register in exactly the
 cycle it arrives, and all later stages hold together. We need this because
 the macro's output is not kept: its model drives unknowns while ``ce_in`` is
 low, and a write changes it. The strip buffer and the lanes always see the
@@ -452,12 +538,18 @@ least three cycles before that pass's first read.
 Result buffer
 ~~~~~~~~~~~~~
 
-Each tile assembles a result word in a 256-bit register and moves it to a
-two-word queue, whose head drives the tile's ``res_*`` outputs. ``res_full``
-is high while both entries are occupied. Words are at least 32 running cycles
-apart, and ``run`` reaches the tiles about six cycles after a ``res_full``
-rises, so no word is lost. At full rate with ``res_ready`` high, the merge
-empties every queue in far less than 32 cycles and ``run`` never falls.
+The result buffer has two entries. A word is assembled in place in the tail
+entry: the four results of an even repeat go into its low half, and those of
+the following odd repeat into its high half with the tags, which pushes the
+word. The head entry drives the tile's ``res_*`` outputs, and ``res_full`` is
+high while both entries hold a word.
+
+Two entries are enough, because the tile never writes a half word into a
+full buffer. After the push that fills the buffer, the next low half comes 16
+running cycles later, and ``run`` holds the address stage from the fifth
+cycle after the push and the later stages from the sixth, as given above. At
+full rate with ``res_ready`` high, the merge takes every word long before the
+next one is pushed, and ``run`` never falls.
 
 Top units
 ---------
@@ -468,11 +560,14 @@ Top units
    * - unit
      - pipeline
    * - ``mxu_act_broadcast``
-     - West input register (beat, tags, ``run``), one spine register per
-       tile column driven from it, tile port register, queue. Four cycles
-       from the pin to the queue. It counts beats (256 a pass), regenerates
-       ``act_first``, holds ``act_pass`` for the pass, keeps the credit count
-       and discards beats until ``act_first`` after run is enabled.
+     - West input register, one spine register per tile column driven from
+       it, tile port register, queue. Four cycles from the pin to the queue.
+       It counts beats (256 a pass) to regenerate ``act_first`` and to hold
+       ``act_pass`` and the segment's scale, keeps the credit count, discards
+       beats until ``act_first`` after run is enabled, and counts the beats
+       accepted in the open pass, so that clearing run-enable stops the
+       stream at the pass boundary. ``run`` and the credit and full feedback
+       registers are here too.
    * - ``mxu_weight_router``
      - West input register with the tile number decoded, one spine register
        per tile column, tile port register, bank write or scale flops. Only
@@ -480,12 +575,16 @@ Top units
    * - ``mxu_result_merge``
      - One 256-bit merge register per tile column on a bus that runs east. A
        stage passes the word from the west first, or else takes its south
-       tile's head word, or else its north tile's. It pulses ``res_pop`` in
-       the cycle it takes a word and takes nothing more from that tile for two
-       cycles while the tile's head moves.
-   * - output stage
-     - A two-entry buffer at the east edge drives ``res_*``, so
-       ``res_ready`` goes into a register before it controls the bus.
+       tile's head word, or else its north tile's, and only when its own
+       register is sure to be free in the next cycle. Grants are decided a
+       cycle ahead from registers, so ``res_pop`` and the take from the west
+       stage leave flops. A tile just popped is skipped for two cycles.
+   * - ``mxu_result_output``
+     - A two-word buffer at the east edge. The head register drives
+       ``res_*``, and a spare register takes a word that arrives while the
+       head waits for ``res_ready``. The stage takes a word from the last
+       merge stage only when it is sure of room in the next cycle, so
+       ``res_ready`` goes no further than this stage's registers.
    * - ``mxu_clamp``
      - One AND2 cell per tile output, each a kept instance. The enable comes
        from the sequencer through a buffer tree on VDD_AON.
@@ -503,18 +602,20 @@ Top units
 The ``act_credit`` pulses of the eight tiles are equal in lockstep. The top
 refunds a segment only in a cycle in which all eight tiles pulse, so a tile
 that fell out of step would stop the stream rather than overrun its queue.
-The top ORs the eight ``res_full`` outputs.
 
 A pass is in flight from its first beat until the 128th result word of the
 pass has been transferred, and ``wgt_ready`` is low while any pass is in
-flight. The top counts words owed for this, not passes.
+flight. The top counts words owed for this, not passes: 128 are added when a
+pass's first beat leaves the west input register, and one is taken off for
+every word transferred at the east edge.
 
 Rail sequencer
 --------------
 
 The sequencer is in the core domain. Its outputs are the clamp enable, the
-eight tile clock-stop enables, the tile reset and ``rail_req``, all from
-registers.
+enable of the eight tile clock-stop gates, the tile reset and ``rail_req``,
+all from registers (the clamp enable, the tile reset and ``rail_req`` are
+overridden by ``test_mode``). The table gives the outputs during each state.
 
 .. list-table::
    :header-rows: 1
@@ -580,13 +681,17 @@ registers.
      - low
      - ``OFF`` when ``rail_good`` is low
 
-``rail_good`` here is the synchronized value. In ``CLAMP`` the top clears
-every valid bit of its activation, weight and result pipelines, and sets
-``abandoned`` if a pass is in flight. If ``rail_good`` is low in ``WAKE``,
+``rail_good`` here is the synchronized value. The edge that enters
+``CLAMP`` also clears the ready registers of both input streams and the east
+output buffer. The edge that leaves ``CLAMP`` clears every other valid bit of
+the top's activation, weight and result pipelines, and ``abandoned`` is set in
+``CLAMP`` if a pass is still in flight. If ``rail_good`` is low in ``WAKE``,
 ``RELEASE`` or ``ON``, the sequencer sets ``rail_fault`` and goes to ``CLAMP``
 in the next cycle. Power-on and run-enable are cleared when the sequencer
-leaves ``ON`` and on a rail fault in any state, so the sequencer never retries
-by itself.
+leaves ``ON`` and on a rail fault, so the sequencer does not retry by itself.
+A power-on command taken in the same cycle keeps power-on set, and the
+sequencer then powers up again from ``OFF`` ("Mondulkiro-MXU interface",
+"Commands").
 
 ``rail_good`` acknowledges this cluster's own ``rail_req`` and returns low
 after ``rail_req`` falls even when VDD_TILE stays up for other clusters. A
@@ -594,14 +699,16 @@ cluster can therefore power its tiles down and up alone while the shared rail
 stays on, and it reloads its weights as after any power-down.
 
 The tile reset is synchronous in the tile, so the reset asserted in
-``RESET`` takes effect during the 16 running cycles of ``WAKE``. The clamps
+``RESET`` takes effect only during the 16 running cycles of ``WAKE``. The clamps
 stay on until the tile reset has been released for a cycle, so a tile output
 that leaves reset never reaches the top unclamped while it settles.
 
-A core-domain reset puts the sequencer in ``OFF`` at once: the clamps close,
-the tile clocks stop and ``rail_req`` falls. After the reset the sequencer
-waits for ``rail_good`` low before it raises ``rail_req`` again, so the tiles
-are never released on a rail that is about to fall.
+A core-domain reset closes the clamps and drops ``rail_req`` at once, because
+those two registers are reset asynchronously. The state, the tile clock enable
+and the tile reset follow at the next ``clk_core`` edge, which puts the
+sequencer in ``OFF``. After the reset the sequencer waits for ``rail_good``
+low before it raises ``rail_req`` again, so the tiles are never released on a
+rail that is about to fall.
 
 Test mode and scan
 ------------------

@@ -66,6 +66,7 @@ module mxu_act_broadcast
   logic                    accept_counted;
   logic [COUNT_BITS-1:0]   accepted;
   logic [COUNT_BITS-1:0]   accepted_next;
+  logic                    restart;
 
   // west input register
   assign accept = act_valid && ready;
@@ -93,6 +94,10 @@ module mxu_act_broadcast
     end
   end
 
+  // Run enabled again while a pass is still being finished: that pass goes
+  // on, and nothing restarts or is discarded.
+  assign restart = run_start && (accepted == '0);
+
   // beat count and framing
   assign send = in_valid && (!discarding || in_first);
   assign segment_start = !count[0];
@@ -100,7 +105,7 @@ module mxu_act_broadcast
   assign beat_scale = segment_start ? in_scale : held_scale;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !tiles_on || run_start) begin
+    if (!rst_n || !tiles_on || restart) begin
       count <= '0;
       pass_start <= 1'b1;
     end else if (send) begin
@@ -122,7 +127,7 @@ module mxu_act_broadcast
   always_ff @(posedge clk) begin
     if (!rst_n || !tiles_on) begin
       discarding <= 1'b0;
-    end else if (run_start) begin
+    end else if (restart) begin
       discarding <= 1'b1;
     end else if (in_valid && in_first) begin
       discarding <= 1'b0;
@@ -178,7 +183,7 @@ module mxu_act_broadcast
   assign accepted_next = accepted + COUNT_BITS'(accept_counted);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !tiles_on || run_start) begin
+    if (!rst_n || !tiles_on || restart) begin
       accepted <= '0;
     end else begin
       accepted <= accepted_next;
