@@ -80,13 +80,15 @@ module mxu_act_broadcast
     end
   end
 
+  // The payload register loads whenever ready is high, so act_valid, which
+  // arrives late, only reaches in_valid and not the enable of 138 flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_first <= 1'b0;
       in_pass <= 1'b0;
       in_scale <= '0;
       in_data <= '0;
-    end else if (accept) begin
+    end else if (ready) begin
       in_first <= act_first;
       in_pass <= act_pass;
       in_scale <= act_scale;
@@ -203,10 +205,19 @@ module mxu_act_broadcast
   // Spine registers, one copy per tile column. The copies have the same
   // input, so each is kept, or synthesis would merge them into one register
   // that cannot reach every column in a cycle.
+  // Each copy clears from a register of its own, one cycle after the reset
+  // or the sequencer asks, so that no single net fans out along the spine.
   for (genvar column = 0; column < TILE_COLUMNS; column++) begin : g_spine
+    logic clear;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n || !tiles_on) begin
+      clear <= !rst_n || !tiles_on;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (clear) begin
         column_valid[column] <= 1'b0;
         column_first[column] <= 1'b0;
         column_pass[column] <= 1'b0;

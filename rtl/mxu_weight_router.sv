@@ -61,7 +61,7 @@ module mxu_weight_router
       in_scale <= 1'b0;
       in_addr <= '0;
       in_data <= '0;
-    end else if (accept) begin
+    end else if (ready) begin
       in_tile <= wgt_tile;
       in_scale <= wgt_scale;
       in_addr <= wgt_addr;
@@ -76,10 +76,19 @@ module mxu_weight_router
   // Spine registers, one copy per tile column. The copies have the same
   // input, so each is kept, or synthesis would merge them into one register
   // that cannot reach every column in a cycle.
+  // Each copy clears from a register of its own, as in the activation
+  // broadcast.
   for (genvar column = 0; column < TILE_COLUMNS; column++) begin : g_spine
+    logic clear;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n || !tiles_on) begin
+      clear <= !rst_n || !tiles_on;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (clear) begin
         tile_valid[column] <= 1'b0;
         tile_valid[column + TILE_COLUMNS] <= 1'b0;
         column_scale[column] <= 1'b0;
