@@ -1,0 +1,56 @@
+# mxu_cluster top level through ORFS
+
+CLUSTER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+CLUSTER_WORK := $(CLUSTER_ROOT)/build/orfs/mxu_cluster
+CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/mxu_cluster/base
+CLUSTER_CHECKS := $(CLUSTER_ROOT)/build/flow_cluster
+
+# Runs are pinned to 8 threads so that they repeat exactly. The platform sets
+# DONT_USE_CELLS itself, so the list goes on the command line, with DFFHQx4
+# added: it has no scan twin.
+CLUSTER_THREADS ?= 8
+CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CLUSTER_ROOT)/flow/mxu_cluster/config.mk \
+	WORK_HOME=$(CLUSTER_WORK) \
+	NUM_CORES=$(CLUSTER_THREADS) \
+	DONT_USE_CELLS='$(CLUSTER_DONT_USE)'
+
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-synth-netlist cluster-placed-odb \
+	cluster-check-floorplan cluster-spine-route cluster-bump-sources
+
+# Synthesis alone needs no tile abstract; the database of the synthesized
+# netlist (1_synth.odb) is made by the floorplan target, once the LEF exists.
+cluster-synth:
+	$(CLUSTER_ORFS) $(CLUSTER_RESULTS)/1_2_yosys.v
+
+cluster-floorplan: cluster-synth
+	$(CLUSTER_ORFS) floorplan
+
+cluster-place: cluster-floorplan
+	$(CLUSTER_ORFS) place
+
+# Paths that other steps read
+cluster-synth-netlist:
+	@echo $(CLUSTER_RESULTS)/1_2_yosys.v
+
+cluster-placed-odb:
+	@echo $(CLUSTER_RESULTS)/3_place.odb
+
+# Floorplan and scan targets of the placed top
+cluster-check-floorplan:
+	mkdir -p $(CLUSTER_CHECKS)
+	set -o pipefail; cd $(CLUSTER_ROOT) && FLOORPLAN_LEVEL=mxu_cluster FLOORPLAN_ODB=$(CLUSTER_RESULTS)/3_place.odb \
+		openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(CLUSTER_CHECKS)/check_floorplan.log
+
+# Global route of the placed top, with the spine's use beside the monitor
+cluster-spine-route:
+	mkdir -p $(CLUSTER_CHECKS)
+	set -o pipefail; cd $(CLUSTER_ROOT) && SPINE_ODB=$(CLUSTER_RESULTS)/3_place.odb SPINE_OUT=$(CLUSTER_CHECKS) \
+		openroad -exit -no_init -threads $(CLUSTER_THREADS) flow/mxu_cluster/spine_route.tcl 2>&1 \
+		| tee $(CLUSTER_CHECKS)/spine_route.log
+
+# Feed points for the sign-off drop analysis, as TOML lines for [power]
+cluster-bump-sources:
+	@set -o pipefail; cd $(CLUSTER_ROOT) && BUMP_ODB=$(CLUSTER_RESULTS)/3_place.odb \
+		openroad -exit -no_init flow/mxu_cluster/bump_sources.tcl 2>/dev/null | sed -n 's/^toml: //p'

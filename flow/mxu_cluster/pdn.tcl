@@ -1,0 +1,176 @@
+# Cluster power grid: the top's own grid on VDD_AON, the tiles' M7 straps on
+# VDD_TILE, and an M8/M9 mesh of the three nets under the bump map
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# Supply nets
+# Every cell of the top is on VDD_AON, and each tile's VDD is the switched
+# rail. The rules must not overlap, because the flow connects new cells
+# again after every stage.
+set escapes {}
+foreach character {\\ [ ] . ( ) * + ? ^ $ | \{ \}} {
+    lappend escapes $character "\\$character"
+}
+set tile_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mxu_tile"} {
+        lappend tile_names [string map $escapes [$inst getName]]
+    }
+}
+set tiles_pattern "([join $tile_names |])"
+add_global_connection -net VDD_AON -inst_pattern "^(?!$tiles_pattern\$).*\$" -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_TILE -inst_pattern "^$tiles_pattern\$" -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_TILE
+
+# Bump map
+# Bumps at a 50 um pitch: columns at x = 25 + 50i (i = 0 to 13) and rows at
+# y = 50j (j = 0 to 6, the rows on the outline shared with the neighbours).
+# A bump is a supply where i + j is odd and VSS where it is even, so every
+# supply bump has VSS on its four sides, and the pattern repeats across the
+# cluster's 14 columns and 6 row pitches. The supply is VDD_AON in the spine
+# row (j = 3) and VDD_TILE in the rows over the tiles. (225, 150) is the
+# monitor's own bump.
+#
+# M8/M9 mesh
+# Straps 1.6 um wide run every 5 um, alternating supply and VSS: supply at
+# 2.5 + 10k um and VSS at 7.5 + 10k um, on M8 in y and on M9 in x. A 16 um
+# pad footprint (centre +-8 um) then covers two straps of each net in each
+# direction, whichever net the bump carries. Each net has 16% of each layer,
+# so at 0.4 ohm a square a net sees about 1.25 ohm a square over both
+# layers. About 12 mA per VDD_TILE bump, spread from the 8 um pad radius to
+# the 35 um to the nearest other bump of the net, then drops 2 to 3 mV in
+# the mesh, against 12.6 mV (1.8% of 0.7 V) for the cluster's grid.
+set strap_width 1.6
+set strap_pitch 5.0
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# Spine band: between the south row's north edge and the north row's south edge
+set spine_bottom 0.0
+set spine_top $die_height
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mxu_tile"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < [$die yMax] / 2} {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax] / double($dbu))}]
+    } else {
+        set spine_top [expr {min($spine_top, [$box yMin] / double($dbu))}]
+    }
+}
+
+foreach name {VDD_AON VDD_TILE VSS} {
+    set net [$block findNet $name]
+    $net setSpecial
+    set mesh($name) [odb::dbSWire_create $net ROUTED]
+}
+
+proc mesh_strap {wire layer x1 y1 x2 y2} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    odb::dbSBox_create $wire [[[ord::get_db] getTech] findLayer $layer] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] STRIPE
+}
+
+# M8, east-west across the whole width. The supply straps whose centre lies
+# in the spine band carry VDD_AON and the others VDD_TILE.
+set half [expr {$strap_width / 2.0}]
+set supply_rows {}
+for {set k 0} {2.5 + $k * $strap_pitch < $die_height} {incr k} {
+    set y [expr {2.5 + $k * $strap_pitch}]
+    if {$k % 2} {
+        set name VSS
+    } elseif {$y > $spine_bottom && $y < $spine_top} {
+        set name VDD_AON
+    } else {
+        set name VDD_TILE
+    }
+    if {$name ne "VSS"} {lappend supply_rows [list $y $name]}
+    mesh_strap $mesh($name) M8 0 [expr {$y - $half}] $die_width [expr {$y + $half}]
+}
+
+# M9 supply straps under the pad of a VDD_AON bump (spine row, columns
+# i = 0, 2, ... except the monitor's) change net where the M8 supply rows
+# do, halfway between the last row of one net and the first of the next,
+# with 2 um between the pieces. Every other supply strap carries VDD_TILE
+# over the whole height, so the north and south halves of VDD_TILE are one
+# net on the die, and the VSS straps run the full height too.
+set pieces {}
+set piece_start 0.0
+set piece_net [lindex $supply_rows 0 1]
+set previous_y 0.0
+foreach row $supply_rows {
+    lassign $row y name
+    if {$name ne $piece_net} {
+        set split [expr {($previous_y + $y) / 2.0}]
+        lappend pieces [list $piece_start [expr {$split - 1.0}] $piece_net]
+        set piece_start [expr {$split + 1.0}]
+        set piece_net $name
+    }
+    set previous_y $y
+}
+lappend pieces [list $piece_start $die_height $piece_net]
+
+set aon_columns {}
+for {set i 0} {25.0 + 50.0 * $i < $die_width} {incr i 2} {
+    set column [expr {25.0 + 50.0 * $i}]
+    if {$column != 225.0} {lappend aon_columns $column}
+}
+set pad_half 8.0
+for {set k 0} {2.5 + $k * $strap_pitch < $die_width} {incr k} {
+    set x [expr {2.5 + $k * $strap_pitch}]
+    if {$k % 2} {
+        mesh_strap $mesh(VSS) M9 [expr {$x - $half}] 0 [expr {$x + $half}] $die_height
+        continue
+    }
+    set under_aon 0
+    foreach column $aon_columns {
+        if {abs($x - $column) <= $pad_half} {set under_aon 1}
+    }
+    if {!$under_aon} {
+        mesh_strap $mesh(VDD_TILE) M9 [expr {$x - $half}] 0 [expr {$x + $half}] $die_height
+        continue
+    }
+    foreach piece $pieces {
+        lassign $piece y1 y2 name
+        mesh_strap $mesh($name) M9 [expr {$x - $half}] $y1 [expr {$x + $half}] $y2
+    }
+}
+puts [format "pdn: spine band %.3f to %.3f um, M9 supply pieces %s" $spine_bottom $spine_top $pieces]
+
+# Standard-cell grid of the top
+# Rails on M1 and M2, then M5 straps every 5.4 um, so that each channel
+# between tiles (7.7 um of rows inside the halos) gets a pair, M6 straps
+# every 10.8 um, and M7 straps that drop the current from the VDD_AON and
+# VSS rows of the M8 mesh. The grid stops at every tile's halo and at the
+# monitor's blockages.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD_AON VSS}
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD_AON VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD_AON VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513 -nets {VDD_AON VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD_AON VSS}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Cuts at the default 34 nm spacing break V6.S (45 nm), which shows only in
+# the deck at sign-off.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# Tiles
+# The tiles' supply pins are their M7 straps, joined to the M8 rows above.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mxu_tile \
+    -orient {R0 MX} -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid tiles -layers {M7 M8}
+
+# Mesh vias
+# Cuts between the 1.6 um M8 and M9 straps need a 0.114 um pitch, or the
+# stream-out check of the wires fails.
+define_pdn_grid -name mesh -existing
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
