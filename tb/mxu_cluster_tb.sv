@@ -190,10 +190,12 @@ module mxu_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Regulator: rail_good follows rail_req after 1.0 to 1.4 us. With
-  // rail_held the rail stays up after rail_good returns low, as when
-  // other clusters hold it. rail_override hands rail_good to the test.
+  // Regulator: rail_good follows rail_req after 1.0 to 1.4 us, or after
+  // rail_delay_ns and up to 40% more where a run sets it. With rail_held
+  // the rail stays up after rail_good returns low, as when other clusters
+  // hold it. rail_override hands rail_good to the test.
 
+  int rail_delay_ns = 1000;
   bit rail_held;
   bit rail_override;
   bit rail_waiting;
@@ -214,7 +216,7 @@ module mxu_cluster_tb;
         rail_waiting = 1'b0;
       end else if (!rail_waiting) begin
         rail_waiting = 1'b1;
-        rail_due = $realtime + 1000.0 + real'(random_range(0, 400));
+        rail_due = $realtime + real'(rail_delay_ns) + real'(random_range(0, rail_delay_ns * 2 / 5));
       end else if ($realtime >= rail_due) begin
         rail_waiting = 1'b0;
         if (rail_req === 1'b1) begin
@@ -350,6 +352,11 @@ module mxu_cluster_tb;
       4: return 1;
       // the lanes' rate with rare extra gaps, counted by the caller
       5: return 1 + ((random_range(0, 15) == 0) ? random_range(1, 3) : 0);
+      // The lanes' rate with 0 to 3 extra cycles in turn before the last
+      // segment but one of every word. Each shifts the strips that follow
+      // against the result push of the word before, so the stalls that the
+      // pushes bring land on each of the four strip phases in turn.
+      6: return 1 + ((act_beat % 16 == 13) ? (act_beat / 16) % 4 : 0);
       default: return 0;
     endcase
   endfunction
@@ -447,6 +454,8 @@ module mxu_cluster_tb;
         res_ready = 1'b1;
       end else if (res_mode == 2) begin
         res_ready = 1'b0;
+      end else if (res_mode == 3) begin
+        res_ready = core_cycle % 64 >= 48;
       end else if (res_hold > 0) begin
         res_hold--;
         res_ready = res_hold == 0;
@@ -481,6 +490,11 @@ module mxu_cluster_tb;
   bit rst_core_seen;
   longint test_mode_cycles;
   longint words_checked;
+  bit stream_stopped;
+  longint last_fire_edge;
+  int clamp_beats;
+  bit clamp_offered;
+  bit clamp_inside;
 
   function automatic bit case_checked(input int case_pass);
     return !act_mem[8 * case_pass][138];
@@ -588,6 +602,7 @@ module mxu_cluster_tb;
     rail_req_seen = 1'b0;
     rst_core_seen = 1'b0;
     words_checked = 0;
+    stream_stopped = 1'b0;
     good_cycles = 0;
     bad_cycles = 0;
     test_mode_cycles = 0;
@@ -613,8 +628,13 @@ module mxu_cluster_tb;
       if (rail_req === 1'b1 && !rail_req_seen && rail_good === 1'b1 && test_mode_cycles == 0) begin
         fail("rail_req rose while rail_good was still high");
       end
+      // rail_req falls three cycles after the clamp (CLAMP, STOP, RESET,
+      // DROP), and no beat is taken after the clamp
       if (rail_req !== 1'b1 && rail_req_seen) begin
         abandon_passes();
+        clamp_beats = act_beat - act_item.first;
+        clamp_offered = act_busy && act_valid === 1'b1;
+        clamp_inside = last_fire_edge >= core_cycle - 5;
       end
       if (test_mode === 1'b1 && test_mode_cycles > 3 && rail_req !== 1'b1) begin
         fail("rail_req fell in test mode");
@@ -642,7 +662,11 @@ module mxu_cluster_tb;
       end
 
       // activation beats
+      if (act_fire && stream_stopped) begin
+        fail("activation beat accepted with run cleared");
+      end
       if (act_fire) begin
+        last_fire_edge = core_cycle + 1;
         if (discarding && !act_first) begin
           discard_count++;
         end else begin
@@ -669,6 +693,7 @@ module mxu_cluster_tb;
   // default slave answers at once, as on a bus with other slaves.
 
   typedef struct packed {
+    logic [1:0] trans;
     logic write;
     logic [7:0] addr;
     logic [2:0] size;
@@ -773,7 +798,7 @@ module mxu_cluster_tb;
         end
       end
       ahb_hsel = address_valid;
-      ahb_htrans = address_valid ? 2'd2 : 2'd0;
+      ahb_htrans = address_valid ? address_op.trans : 2'd0;
       ahb_haddr = address_valid ? address_op.addr : 8'h00;
       ahb_hwrite = address_valid && address_op.write;
       ahb_hsize = address_valid ? address_op.size : 3'd2;
@@ -782,9 +807,12 @@ module mxu_cluster_tb;
     end
   end
 
-  function automatic int ahb_start(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
-                                   input logic [2:0] size);
+  // BUSY and IDLE with ahb_hsel high are no transfer, but still get a data
+  // phase of their own on this bench's bus, answered OKAY at once
+  function automatic int ahb_start_trans(input logic [1:0] trans, input bit write, input logic [7:0] addr,
+                                         input logic [31:0] wdata, input logic [2:0] size);
     ahb_op_t op;
+    op.trans = trans;
     op.write = write;
     op.addr = addr;
     op.size = size;
@@ -795,6 +823,11 @@ module mxu_cluster_tb;
     ahb_next_tag++;
     ahb_queue.push_back(op);
     return int'(op.tag);
+  endfunction
+
+  function automatic int ahb_start(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                                   input logic [2:0] size);
+    return ahb_start_trans(2'd2, write, addr, wdata, size);
   endfunction
 
   task automatic ahb_wait(input int tag, output logic [31:0] rdata, output logic resp);
@@ -939,6 +972,7 @@ module mxu_cluster_tb;
   // Runs
 
   task automatic run_workload();
+    pass_item_t item;
     longint cycles;
     longint products;
     read_cases("workload");
@@ -964,6 +998,55 @@ module mxu_cluster_tb;
       if (case_transposed(started_case[pass]) != (pass % 2 == 1)) begin
         fail("workload directions do not alternate");
       end
+    end
+
+    // Run-enable cleared in mid-pass and set again before the pass ends:
+    // the pass goes on, nothing is discarded and the count is not restarted.
+    send_pass(6, 0);
+    send_pass(7, 0);
+    wait_act_started(6, 90);
+    command(CTRL, 32'h1);
+    expect_read(CTRL, 32'h8000_0003, 32'h1, "run cleared in mid-pass");
+    if (num_started != 7 || act_beat > 200) begin
+      fail("pass 6 ended before run could be enabled again");
+    end
+    command(CTRL, 32'h3);
+    expect_read(CTRL, 32'h8000_0003, 32'h3, "run enabled again in mid-pass");
+    if (num_started != 7) begin
+      fail("run enabled again after pass 6 had ended");
+    end
+
+    // Cleared in mid-pass and left so: the pass is accepted to its end,
+    // then the tail of another pass stays offered and must wait. Enabling
+    // run again discards it up to the next act_first.
+    item = pass_item(6);
+    item.first = 250;
+    act_plan.push_back(item);
+    wait_act_started(7, 90);
+    command(CTRL, 32'h1);
+    if (num_started != 8 || !act_busy || act_item.case_pass != 7) begin
+      fail("pass 7 was stopped before its end by clearing run-enable");
+    end
+    wait (act_fire && act_beat == 255 && act_item.case_pass == 7);
+    @(posedge clk_core);
+    stream_stopped = 1'b1;
+    while (num_completed < 8) begin
+      core_edges(1);
+    end
+    fab_edges(8);
+    expect_read(STATUS, 32'h3F, 32'h0D, "idle with run cleared");
+    expect_read(DISCARDS, 32'hFFFF, 32'h0, "DISCARDS with run cleared");
+    core_edges(200);
+    if (act_item.case_pass != 6 || act_beat != 250 || act_valid !== 1'b1) begin
+      fail("the beat offered after run was cleared was not held");
+    end
+    stream_stopped = 1'b0;
+    run_enable();
+    send_pass(6, 0);
+    wait_passes_done(9);
+    check_discards();
+    if (discard_count != 6) begin
+      fail($sformatf("%0d beats discarded after run was enabled again, the bench offered 6", discard_count));
     end
   endtask
 
@@ -1024,6 +1107,14 @@ module mxu_cluster_tb;
     end
     res_mode = 0;
     wait_passes_done(5);
+
+    // deliberate stalls at every strip phase
+    item = pass_item(5);
+    item.gap_mode = 6;
+    act_plan.push_back(item);
+    res_mode = 3;
+    wait_passes_done(6);
+    res_mode = 0;
     for (int pass = 0; pass < 4; pass++) begin
       $display("pass %0d took %0d cycles", pass, started_edge[pass + 1] - started_edge[pass]);
     end
@@ -1079,15 +1170,17 @@ module mxu_cluster_tb;
   endtask
 
   task automatic check_reads_cleared();
-    int tags [0:2];
+    int tags [0:4];
     logic [31:0] data;
     logic resp;
     tags[0] = ahb_start(1'b0, CTRL, 32'h0, 3'd2);
     tags[1] = ahb_start(1'b0, STATUS, 32'h0, 3'd2);
     tags[2] = ahb_start(1'b0, CTRL, 32'h0, 3'd2);
-    for (int n = 0; n < 3; n++) begin
+    tags[3] = ahb_start(1'b0, EVENTS, 32'h0, 3'd2);
+    tags[4] = ahb_start(1'b0, DISCARDS, 32'h0, 3'd2);
+    for (int n = 0; n < 5; n++) begin
       ahb_wait(tags[n], data, resp);
-      if (resp !== 1'b0 || (data & 32'h3) !== 32'h0) begin
+      if (resp !== 1'b0 || (data & (n < 3 ? 32'h3 : 32'hFFFF_FFFF)) !== 32'h0) begin
         fail($sformatf("read %0d after the core reset: 0x%08h resp %b, expected state 0 with OKAY", n, data,
                        resp));
       end
@@ -1131,6 +1224,19 @@ module mxu_cluster_tb;
     run_enable();
     wait_passes_done(3);
     check_discards();
+
+    // A pulse between two clock edges, shorter than a cycle, still resets
+    // the whole core domain through the synchronizer.
+    @(posedge clk_core);
+    #(0.3);
+    rst_core_n = 1'b0;
+    tiles_off_known = 1'b1;
+    #(0.2);
+    rst_core_n = 1'b1;
+    fab_edges(8);
+    expect_read(CTRL, 32'h8000_0003, 32'h0, "CTRL after a short core reset pulse");
+    expect_read(DISCARDS, 32'hFFFF, 32'h0, "DISCARDS after a short core reset pulse");
+    wait_register(STATUS, 32'h3F, 32'h0, 1000, "tiles off after a short core reset pulse");
   endtask
 
   task automatic fab_reset_pulse(input realtime length);
@@ -1244,10 +1350,47 @@ module mxu_cluster_tb;
     end
     wait_passes_done(4);
     check_pass_spacing(1, 3);
+
+    // A CTRL command that stops the stream, cut by the fabric reset in its
+    // data phase (before this bench samples ahb_hready) and 0.1 to 1.9 ns
+    // after it. Whole, it reads 0x1; dropped, 0x3. The next command right
+    // behind the reset must still be applied.
+    for (int delay = 0; delay < 5; delay++) begin
+      realtime cut;
+      cut = delay == 0 ? -1.5 : 0.6 * real'(delay) - 0.5;
+      tags[0] = ahb_start(1'b1, CTRL, 32'h1, 3'd2);
+      wait (data_valid && data_op.tag == 10'(tags[0]));
+      #(fab_period - fab_drive + cut);
+      rst_fab_n = 1'b0;
+      #(5.0);
+      rst_fab_n = 1'b1;
+      ahb_wait(tags[0], data, resp);
+      fab_edges(6);
+      wait_register(CTRL, 32'h8000_0000, 32'h0, 50, "CTRL.pending low after the cut");
+      reg_read(CTRL, data);
+      $display("CTRL command cut %0.1f ns from the end of its data phase: resp %b, CTRL reads 0x%08h", cut,
+               resp, data);
+      if (data[1:0] !== 2'b01 && data[1:0] !== 2'b11) begin
+        fail($sformatf("CTRL command cut by the fabric reset was half applied: CTRL reads 0x%08h", data));
+      end
+      if (resp === 1'b1 && data[1:0] !== 2'b11) begin
+        fail("CTRL command answered with ERROR took effect");
+      end
+      expect_read(STATUS, 32'h1, 32'h1, "tiles on after a CTRL command cut by the fabric reset");
+      if (data[1:0] == 2'b11) begin
+        command(CTRL, 32'h1);
+      end
+      expect_read(CTRL, 32'h8000_0003, 32'h1, "run cleared by the command behind the cut");
+      run_enable();
+    end
+    send_pass(3, 0);
+    wait_passes_done(5);
+    check_discards();
   endtask
 
   task automatic run_power_cycle();
     pass_item_t item;
+    bit [7:0] running_phases;
     read_cases("power_cycle");
 
     // a rail held up by other clusters: only the handshake moves
@@ -1265,29 +1408,74 @@ module mxu_cluster_tb;
     power_up();
     rail_held = 1'b0;
 
-    // Power-down in mid-pass at three beat phases: with a beat pending and
-    // words held in the result path, with the stream idle, and again with
-    // a beat pending. Weights are not loaded yet.
-    for (int phase = 0; phase < 3; phase++) begin
+    // Power-down in mid-pass at every beat phase (beats of the pass taken
+    // before the clamp, modulo 8), with the rail quick to answer. Trials 0
+    // to 7 clamp a quiet stream with result words held in the merge stages.
+    // Later trials clamp a stream running at the lanes' rate, so a beat is
+    // offered and not yet taken, moving the command by two cycles (one beat)
+    // a trial until every phase has been seen. The last holds res_ready low
+    // until the stream backs up. Weights are not loaded yet.
+    rail_delay_ns = 100;
+    for (int phase = 0; phase < 8; phase++) begin
+      running_phases[phase] = 1'b0;
+    end
+    for (int trial = 0; trial < 40; trial++) begin
+      bit running;
+      running = trial >= 8;
+      if (running && trial < 39 && (&running_phases)) begin
+        continue;
+      end
+      if (trial == 39) begin
+        running = 1'b1;
+        res_mode = 2;
+      end
       run_enable();
       item = pass_item(0);
-      if (phase == 1) begin
-        item.last = 101;
+      if (!running) begin
+        item.last = 24 + trial;
+        res_mode = 2;
+      end else if (trial < 39) begin
+        item.gap_mode = 4;
       end
       act_plan.push_back(item);
-      wait_act_started(num_started, 60 + 21 * phase);
-      if (phase != 1) begin
-        res_mode = 2;
-        core_edges(60);
+      if (running) begin
+        wait_act_started(num_started, 40);
+        core_edges(trial == 39 ? 200 : 2 * (trial - 8));
+      end else begin
+        while (!act_idle()) begin
+          core_edges(1);
+        end
+        core_edges(80);
       end
-      core_edges(phase);
       power_down();
       res_mode = 0;
+      $display("power-down trial %0d: clamp after %0d beats (phase %0d), beat offered %b, beat in the top %b", trial,
+               clamp_beats, clamp_beats % 8, clamp_offered, clamp_inside);
+      if (clamp_offered != running) begin
+        fail($sformatf("power-down trial %0d: beat offered %b at the clamp, planned %b", trial, clamp_offered,
+                       running));
+      end
+      if (!running && clamp_beats != 24 + trial) begin
+        fail($sformatf("power-down trial %0d: %0d beats before the clamp, planned %0d", trial, clamp_beats,
+                       24 + trial));
+      end
+      if (running) begin
+        running_phases[clamp_beats % 8] = 1'b1;
+      end
+
+      // the beat still offered stays until it is taken, and is then discarded
+      if (act_busy && act_beat > 0) begin
+        act_item.last = act_beat + 1;
+      end
       expect_read(EVENTS, 32'h7, 32'h1, "abandoned pass");
       command(EVENTS, 32'h1);
       expect_read(EVENTS, 32'h7, 32'h0, "EVENTS cleared");
       power_up();
     end
+    if (!(&running_phases)) begin
+      fail($sformatf("power-down with a beat offered not seen at every phase: %b", running_phases));
+    end
+    rail_delay_ns = 1000;
 
     // reload with the tail of the last pass still offered, which is discarded
     load_weights("weights_a.hex");
@@ -1300,6 +1488,7 @@ module mxu_cluster_tb;
   endtask
 
   task automatic run_rail_fault();
+    pass_item_t item;
     read_cases("rail_fault");
     power_up();
     run_enable();
@@ -1327,6 +1516,34 @@ module mxu_cluster_tb;
     run_enable();
     wait_passes_done(2);
     check_discards();
+
+    // A rail fault a few cycles after a command still clears power-on, so
+    // the sequencer does not power up again by itself. act_ready rises two
+    // cycles after run-enable is applied, with a beat held at the port.
+    command(CTRL, 32'h1);
+    item = pass_item(1);
+    item.first = 250;
+    act_plan.push_back(item);
+    core_edges(40);
+    discarding = 1'b1;
+    discard_count = 0;
+    void'(ahb_start(1'b1, CTRL, 32'h3, 3'd2));
+    wait (act_ready === 1'b1);
+    #(core_drive);
+    rail_override = 1'b1;
+    rail_good = 1'b0;
+    wait_register(EVENTS, 32'h2, 32'h2, 200, "rail fault behind a command");
+    wait_register(STATUS, 32'h3, 32'h0, 1000, "off after the rail fault behind a command");
+    tiles_off_known = 1'b1;
+    expect_read(CTRL, 32'h8000_0003, 32'h0, "CTRL after the rail fault behind a command");
+    for (int cycle = 0; cycle < 300; cycle++) begin
+      core_edges(1);
+      if (rail_req !== 1'b0) begin
+        fail("the sequencer powered up again by itself after a rail fault");
+        break;
+      end
+    end
+    rail_override = 1'b0;
   endtask
 
   task automatic run_test_mode();
@@ -1398,6 +1615,7 @@ module mxu_cluster_tb;
 
   task automatic run_registers();
     int tags [0:3];
+    int burst [0:7];
     logic [31:0] data;
     logic resp;
     pass_item_t item;
@@ -1454,9 +1672,32 @@ module mxu_cluster_tb;
       fail($sformatf("read behind an ERROR response: 0x%08h resp %b", data, resp));
     end
 
+    // BUSY and IDLE are no transfer, even to CTRL or with a bad size; SEQ is served like NONSEQ
+    burst[0] = ahb_start_trans(2'd2, 1'b0, ID, 32'h0, 3'd2);
+    burst[1] = ahb_start_trans(2'd1, 1'b1, CTRL, 32'h3, 3'd2);
+    burst[2] = ahb_start_trans(2'd3, 1'b0, ID, 32'h0, 3'd2);
+    burst[3] = ahb_start_trans(2'd1, 1'b0, 8'h01, 32'h0, 3'd0);
+    burst[4] = ahb_start_trans(2'd3, 1'b1, 8'h14, 32'hFFFF_FFFF, 3'd2);
+    burst[5] = ahb_start_trans(2'd0, 1'b1, EVENTS, 32'h7, 3'd1);
+    burst[6] = ahb_start_trans(2'd3, 1'b0, CTRL, 32'h0, 3'd2);
+    burst[7] = ahb_start_trans(2'd1, 1'b1, EVENTS, 32'h7, 3'd2);
+    for (int n = 0; n < 8; n++) begin
+      ahb_wait(burst[n], data, resp);
+      if (resp !== 1'b0) begin
+        fail($sformatf("burst transfer %0d answered with ERROR", n));
+      end else if ((n == 0 || n == 2) && data !== ID_VALUE) begin
+        fail($sformatf("burst transfer %0d read ID as 0x%08h", n, data));
+      end else if (n == 6 && data !== 32'h0) begin
+        fail($sformatf("SEQ read of CTRL after a BUSY write: 0x%08h", data));
+      end
+    end
+    fab_edges(8);
+    expect_read(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after BUSY and IDLE writes");
+    expect_read(STATUS, 32'h3F, 32'h0, "tiles off after BUSY and IDLE writes");
+
     // commands while one is pending
     tiles_off_known = 1'b0;
-    tags[0] = ahb_start(1'b1, CTRL, 32'h1, 3'd2);
+    tags[0] = ahb_start_trans(2'd3, 1'b1, CTRL, 32'h1, 3'd2);
     tags[1] = ahb_start(1'b1, EVENTS, 32'h7, 3'd2);
     ahb_wait(tags[0], data, resp);
     if (resp !== 1'b0) begin
@@ -1534,6 +1775,26 @@ module mxu_cluster_tb;
     command(EVENTS, 32'h2);
     fab_edges(8);
     expect_read(EVENTS, 32'h7, 32'h0, "EVENTS after clearing rail_fault");
+
+    // rail_good falling 15 to 19 cycles after it rose: at the end of the 16
+    // reset cycles, in the cycle of the release and in the first cycles on
+    rail_delay_ns = 100;
+    for (int offset = 15; offset < 20; offset++) begin
+      tiles_off_known = 1'b0;
+      command(CTRL, 32'h1);
+      wait (rail_good === 1'b1);
+      core_edges(offset);
+      rail_override = 1'b1;
+      rail_good = 1'b0;
+      wait_register(EVENTS, 32'h7, 32'h2, 200, "rail fault at the end of power-up");
+      rail_override = 1'b0;
+      wait_register(STATUS, 32'h3, 32'h0, 1000, "off after a rail fault at the end of power-up");
+      tiles_off_known = 1'b1;
+      expect_read(CTRL, 32'h3, 32'h0, "CTRL after a rail fault at the end of power-up");
+      command(EVENTS, 32'h2);
+    end
+    rail_delay_ns = 1000;
+    expect_read(EVENTS, 32'h7, 32'h0, "EVENTS at the end");
   endtask
 
   // ------------------------------------------------------------------

@@ -291,10 +291,15 @@ def main():
     check_load(cluster_a, beats_a)
     write_beats("weights_a.hex", beats_a, "weight set A in tile and address order")
 
-    # workload: alternating directions
+    # Cases added later draw from their own generator, so the earlier files stay as they were.
+    later = random.Random(20261221)
+
+    # workload: alternating directions, then two passes around a run-enable stop
     case = Case(model, "workload")
     for number in range(6):
         case.run(cluster_a, random_x(rng), [rng.randint(120, 134) for _ in range(4)], number % 2 == 1)
+    for number in range(6, 8):
+        case.run(cluster_a, random_x(later), [later.randint(120, 134) for _ in range(4)], number % 2 == 1)
     case.write(stats)
 
     # weights: shuffled load with overwrites
@@ -306,7 +311,7 @@ def main():
         case.run(cluster_a, random_x(rng), [rng.randint(120, 134) for _ in range(4)], transposed)
     case.write(stats)
 
-    # stalls: an update offered during passes 0 and 1 lands before pass 2
+    # stalls: an update offered during passes 0 and 1 lands before pass 2; pass 5 meets the placed stalls
     stalled = Cluster()
     for beat in beats_a:
         stalled.apply(beat)
@@ -320,6 +325,7 @@ def main():
             for beat in update:
                 stalled.apply(beat)
         case.run(stalled, random_x(rng), [rng.randint(120, 134) for _ in range(4)], number % 2 == 1)
+    case.run(stalled, random_x(later), [later.randint(120, 134) for _ in range(4)], True)
     case.write(stats)
 
     # runs with one unchecked pass before weights are loaded
