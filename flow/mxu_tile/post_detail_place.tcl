@@ -1,0 +1,2 @@
+# Supplies of the buffers that repair added before legalization
+global_connect
