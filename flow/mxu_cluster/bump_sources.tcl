@@ -67,6 +67,11 @@ for {set j 0} {50.0 * $j <= $height} {incr j} {
 }
 
 puts "toml: # Feed points of $bumps bumps, [join [lmap name {VDD_AON VDD_TILE VSS} {format "%d on %s" [llength $points($name)] $name}] {, }]"
+# One point a line: the tool's output breaks lines of over 4 kB.
 foreach name {VDD_AON VDD_TILE VSS} {
-    puts "toml: sources.$name = \[[join $points($name) {, }]\]"
+    puts "toml: sources.$name = \["
+    foreach point $points($name) {
+        puts "toml:     $point,"
+    }
+    puts "toml: \]"
 }
