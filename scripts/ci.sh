@@ -4,8 +4,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/ci
-# mutants join once the bench passes
-CI_FUNCTION=${CI_FUNCTION:-lock,design,bench}
+# function checks; coverage joins at RTL freeze
+CI_FUNCTION=${CI_FUNCTION:-lock,design,bench,mutants}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -34,16 +34,16 @@ step model python3 -m pytest -q model
 step function_tile signoff run signoff/mxu_tile.toml --only "$CI_FUNCTION" --out "$out/signoff/mxu_tile"
 step function_cluster signoff run signoff/mxu_cluster.toml --only "$CI_FUNCTION" --out "$out/signoff/mxu_cluster"
 
-# Tile flow through global placement, with the flow's own checks
-step tile_place make tile-ci
-
-# Constraints and taps before routing, at every level
-step early_tile signoff run signoff/mxu_tile.toml --early "$(make -s tile-placed-odb)" --out "$out/signoff/mxu_tile.early"
-step cluster_synth make cluster-synth
-step early_cluster signoff run signoff/mxu_cluster.toml --early "$(make -s cluster-synth-netlist)" --out "$out/signoff/mxu_cluster.early"
+# Tile flow through global placement with the flow's own checks and the
+# sign-off command's early checks of the placed tile
+step tile_ci make tile-ci
 
 # Floorplan and scan targets of the placed tile
-step floorplan_tile make tile-check-floorplan
+step floorplan_tile scripts/own_check.sh floorplan_mxu_tile make -s tile-check-floorplan
+
+# The top is not placed in CI: its early checks run on the synthesized netlist
+step cluster_synth make cluster-synth
+step early_cluster signoff run signoff/mxu_cluster.toml --early "$(make -s cluster-synth-netlist)" --out "$out/signoff/mxu_cluster.early"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

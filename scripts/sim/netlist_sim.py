@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Four-state netlist simulations of the cluster in Icarus: reset, scan and power cycle."""
+
+import argparse
+import pathlib
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+SIGNOFF = ROOT / "build" / "signoff"
+ORFS = ROOT / "build" / "orfs"
+SCRIPTS = ROOT / "scripts" / "sim"
+BENCHES = ROOT / "tests" / "netlist"
+
+DEFAULTS = {
+    "tile_netlist": SIGNOFF / "mxu_tile" / "layout" / "final.v",
+    "cluster_netlist": SIGNOFF / "mxu_cluster" / "layout" / "final.v",
+    "tile_chains": ORFS / "mxu_tile" / "reports" / "asap7" / "mxu_tile" / "base" / "3_scan_chains.txt",
+    "cluster_chains": ORFS / "mxu_cluster" / "reports" / "asap7" / "mxu_cluster" / "base" / "3_scan_chains.txt",
+}
+# The rail package must come before the bench that sets it.
+RAIL = ROOT / "tb" / "mxu_sim_rail_pkg.sv"
+SRAM = ROOT / "tb" / "models" / "fakeram_256x128.sv"
+
+
+def need(*paths):
+    missing = [str(path) for path in paths if not pathlib.Path(path).is_file()]
+    if missing:
+        print("FAIL missing " + ", ".join(missing))
+        sys.exit(1)
+
+
+def run(command, log, cwd=ROOT):
+    start = time.time()
+    with open(log, "w") as stream:
+        result = subprocess.run(command, cwd=cwd, stdout=stream, stderr=subprocess.STDOUT)
+    return result.returncode, time.time() - start
+
+
+def cell_models(out):
+    path = out / "asap7_cells.v"
+    code, _ = run([sys.executable, str(SCRIPTS / "cell_models.py"), str(path)], out / "cells.log")
+    if code:
+        print(f"FAIL cell models: see {out / 'cells.log'}")
+        sys.exit(1)
+    return path
+
+
+def simulate(name, top, sources, out, plusargs=(), includes=()):
+    """Compiles and runs one bench; its verdict is its own PASS or FAIL lines."""
+    image = out / f"{name}.vvp"
+    command = ["iverilog", "-g2012", "-o", str(image), "-s", top]
+    command += [f"-I{folder}" for folder in (BENCHES, *includes)] + [str(source) for source in sources]
+    code, compile_seconds = run(command, out / "compile.log")
+    errors = [line for line in (out / "compile.log").read_text().splitlines()
+              if "error" in line.lower() or "syntax" in line.lower()]
+    if code or errors:
+        print(f"FAIL {name}: compilation failed, see {out / 'compile.log'}")
+        print("\n".join(errors[:10]))
+        return False
+    # line buffering shows a long run's progress in its log
+    code, run_seconds = run(["stdbuf", "-oL", "vvp", "-n", str(image), *plusargs], out / "sim.log")
+    lines = (out / "sim.log").read_text().splitlines()
+    verdicts = [line for line in lines if line.startswith(("PASS", "FAIL"))]
+    print("\n".join(verdicts[:40]))
+    print(f"{name}: compiled in {compile_seconds:.0f} s, simulated in {run_seconds:.0f} s, log {out / 'sim.log'}")
+    if code or not verdicts or any(line.startswith("FAIL") for line in verdicts):
+        if code or not verdicts:
+            print(f"FAIL {name}: the simulation ended without a verdict (exit {code})")
+        return False
+    return True
+
+
+def chain_lengths(report, first):
+    """Lengths of the chains in a chain report, by chain number."""
+    lengths = {}
+    for line in pathlib.Path(report).read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "chain":
+            lengths[int(words[1])] = int(words[-1])
+    if not lengths or sorted(lengths) != list(range(first, first + len(lengths))):
+        print(f"FAIL no chains {first} and up in {report}")
+        sys.exit(1)
+    return lengths
+
+
+def reset(args, out):
+    need(args.cluster_netlist, args.tile_netlist, RAIL, SRAM)
+    cells = cell_models(out)
+    sources = [RAIL, BENCHES / "mxu_reset_tb.sv", SRAM, args.cluster_netlist, args.tile_netlist, cells]
+    return simulate("reset", "mxu_reset_tb", sources, out)
+
+
+def scan(args, out):
+    need(args.cluster_netlist, args.tile_netlist, args.tile_chains, args.cluster_chains, RAIL, SRAM)
+    tile = chain_lengths(args.tile_chains, 0)
+    top = chain_lengths(args.cluster_chains, 8)
+    if len(tile) != 4 or len(top) != 2:
+        print(f"FAIL expected 4 tile chains and chains 8 and 9, found {sorted(tile)} and {sorted(top)}")
+        return False
+    cells = cell_models(out)
+    probes = out / "probes.svh"
+    code, _ = run([sys.executable, str(SCRIPTS / "netlist_probes.py"), str(args.cluster_netlist),
+                   str(args.tile_netlist), str(probes)], out / "probes.log")
+    if code:
+        print((out / "probes.log").read_text())
+        return False
+    lengths = [tile[chain] for chain in range(4)]
+    cluster = [sum(lengths)] * 8 + [top[8], top[9]]
+    print(f"chain lengths: tile {lengths}, cluster {cluster}")
+    plus = [f"+tile_length{chain}={length}" for chain, length in enumerate(lengths)]
+    plus += [f"+cluster_length{chain}={length}" for chain, length in enumerate(cluster)]
+    good = True
+    if "tile" in args.levels:
+        good &= simulate("scan_tile", "mxu_scan_tile_tb", [RAIL, BENCHES / "mxu_scan_tile_tb.sv", SRAM,
+                                                           args.tile_netlist, cells], out / "tile", plus)
+    if "cluster" in args.levels:
+        good &= simulate("scan_cluster", "mxu_scan_cluster_tb", [RAIL, BENCHES / "mxu_scan_cluster_tb.sv", SRAM,
+                                                                 args.cluster_netlist, args.tile_netlist, cells],
+                         out / "cluster", plus, [out])
+    return good
+
+
+def power_cycle(args, out):
+    need(args.cluster_netlist, args.tile_netlist, RAIL, SRAM)
+    cells = cell_models(out)
+    probes = out / "probes.svh"
+    code, _ = run([sys.executable, str(SCRIPTS / "netlist_probes.py"), str(args.cluster_netlist),
+                   str(args.tile_netlist), str(probes)], out / "probes.log")
+    if code:
+        print((out / "probes.log").read_text())
+        return False
+    sources = [RAIL, BENCHES / "mxu_power_cycle_tb.sv", SRAM, args.cluster_netlist, args.tile_netlist, cells]
+    return simulate("power_cycle", "mxu_power_cycle_tb", sources, out, [f"+phases={args.phases}"], [out])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("run", choices=["reset", "scan", "power-cycle"])
+    parser.add_argument("--tile-netlist", type=pathlib.Path, default=DEFAULTS["tile_netlist"])
+    parser.add_argument("--cluster-netlist", type=pathlib.Path, default=DEFAULTS["cluster_netlist"])
+    parser.add_argument("--tile-chains", type=pathlib.Path, default=DEFAULTS["tile_chains"])
+    parser.add_argument("--cluster-chains", type=pathlib.Path, default=DEFAULTS["cluster_chains"])
+    parser.add_argument("--phases", type=int, default=3, help="clamps in mid-pass (power cycle)")
+    parser.add_argument("--levels", nargs="+", choices=["tile", "cluster"], default=["tile", "cluster"],
+                        help="levels whose chains are shifted (scan)")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "verify")
+    args = parser.parse_args()
+
+    out = (args.out / args.run).resolve()
+    for folder in (out, out / "tile", out / "cluster"):
+        folder.mkdir(parents=True, exist_ok=True)
+    good = {"reset": reset, "scan": scan, "power-cycle": power_cycle}[args.run](args, out)
+    print(f"{'PASS' if good else 'FAIL'} verify_{args.run.replace('-', '_')}")
+    sys.exit(0 if good else 1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,151 @@
+# Flat timing of the cluster with the eight tiles as netlists, one mode and corner a session
+
+set root [file normalize [file join [file dirname [info script]] ../..]]
+set signoff $root/build/signoff
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set mode [setting FLAT_MODE func]
+set corner [setting FLAT_CORNER slow]
+set corner_code [dict get {slow SS fast FF} $corner]
+set tile_netlist [setting FLAT_TILE_NETLIST $signoff/mxu_tile/layout/final.v]
+set cluster_netlist [setting FLAT_CLUSTER_NETLIST $signoff/mxu_cluster/layout/final.v]
+set tile_spef [setting FLAT_TILE_SPEF $signoff/mxu_tile/parasitics/$corner_code.spef]
+set cluster_spef [setting FLAT_CLUSTER_SPEF $signoff/mxu_cluster/parasitics/$corner_code.spef]
+set sdc $root/constraints/mxu_cluster.$mode.sdc
+set out [setting FLAT_OUT $root/build/verify/flat_timing]
+file mkdir $out
+set stem $out/${mode}_$corner
+
+proc fail {message} {
+    puts "FAIL verify_flat_timing $::mode $::corner: $message"
+    exit 1
+}
+
+# Inputs
+# FLAT_*_SPEF=none times without parasitics, for the placed netlists
+# before any extraction exists.
+set inputs [list $tile_netlist $cluster_netlist $sdc $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib]
+foreach spef [list $tile_spef $cluster_spef] {
+    if {$spef ne "none"} {
+        lappend inputs $spef
+    }
+}
+set lib_folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The releases that sign-off reads; the kit ships a second SIMPLE RVT FF.
+set libs {}
+foreach {part release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    foreach flavour {RVT LVT SLVT} {
+        set path $lib_folder/asap7sc7p5t_${part}_${flavour}_${corner_code}_nldm_$release
+        if {![file exists $path]} {
+            fail "missing $path"
+        }
+        lappend libs $path
+    }
+}
+lappend libs $lib_folder/fakeram_256x128.lib
+foreach path $inputs {
+    if {![file exists $path]} {
+        fail "missing $path"
+    }
+}
+
+foreach lib $libs {
+    read_liberty $lib
+}
+read_verilog $tile_netlist
+read_verilog $cluster_netlist
+link_design mxu_cluster
+
+# Tiles and their parasitics
+set tiles [get_cells -filter "ref_name == mxu_tile" *]
+if {[llength $tiles] != 8} {
+    fail "[llength $tiles] instances of mxu_tile in $cluster_netlist"
+}
+if {$cluster_spef ne "none"} {
+    read_spef $cluster_spef
+}
+if {$tile_spef ne "none"} {
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $tile_spef
+    }
+}
+
+# Constraints
+# The clocks are propagated through the tiles' own trees. The tile's SDC
+# derates its SRAM, which has a typical view only, by 10%; flat timing
+# reads only the top's SDC, so the derate is set here again.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+set report [open $stem.rpt w]
+puts $report "flat timing, mode $mode, corner $corner"
+puts $report "netlists: $cluster_netlist, $tile_netlist"
+puts $report "parasitics: $cluster_spef, $tile_spef (each of [llength $tiles] tiles)"
+
+# Totals
+set found {}
+foreach {kind delay} {setup max hold min} {
+    set worst [worst_slack -$delay]
+    set total [total_negative_slack -$delay]
+    if {![string is double -strict $worst] || abs($worst) > 1e20} {
+        fail "no $kind paths in mode $mode at the $corner corner"
+    }
+    dict set found $kind [list $worst $total]
+    set line [format "%-5s WNS %8.1f ps  TNS %10.1f ps" $kind $worst $total]
+    puts $report $line
+    puts "flat $mode $corner: $line"
+}
+
+# Paths across the tile boundary
+# Into a tile through its input pins, and out of it through its outputs,
+# each with the five worst endpoints.
+set boundary_in {}
+set boundary_out {}
+foreach tile $tiles {
+    foreach pin [get_pins -of_objects $tile] {
+        set name [get_full_name $pin]
+        if {[regexp {/(clk_core)$} $name]} continue
+        if {[get_property $pin direction] eq "input"} {
+            lappend boundary_in $pin
+        } else {
+            lappend boundary_out $pin
+        }
+    }
+}
+foreach {label pins} [list "into the tiles" $boundary_in "out of the tiles" $boundary_out] {
+    foreach delay {max min} {
+        set kind [dict get {max setup min hold} $delay]
+        puts $report "\n$kind, paths $label"
+        sta::redirect_string_begin
+        report_checks -path_delay $delay -through $pins -group_path_count 5 -endpoint_path_count 1 \
+            -format end -digits 1
+        report_checks -path_delay $delay -through $pins -digits 1 -fields {fanout cap slew}
+        set text [sta::redirect_string_end]
+        if {![regexp {slack} $text]} {
+            close $report
+            fail "no $kind path $label in mode $mode at the $corner corner"
+        }
+        puts $report $text
+        if {[regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+            puts [format "flat %s %s: %-5s worst path %s: %s ps" $mode $corner $kind $label $slack]
+        }
+    }
+}
+close $report
+
+set verdict PASS
+foreach kind {setup hold} {
+    if {[lindex [dict get $found $kind] 0] < 0} {
+        set verdict FAIL
+    }
+}
+puts "$verdict verify_flat_timing $mode $corner: report $stem.rpt"
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
