@@ -81,7 +81,8 @@
   "spec": "doc/specification.rst",
   "model": "model/mxu_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "mxu_tile"
   ],
   "platform": "asap7",
   "flow": {
