@@ -1,0 +1,92 @@
+# The project's own netlist simulations, flat timing and measures
+
+VERIFY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VERIFY_OUT := $(VERIFY_ROOT)/build/verify
+VERIFY_SIGNOFF := $(VERIFY_ROOT)/build/signoff
+VERIFY_TILE_BASE := $(VERIFY_ROOT)/build/orfs/mxu_tile/results/asap7/mxu_tile/base
+VERIFY_CLUSTER_BASE := $(VERIFY_ROOT)/build/orfs/mxu_cluster/results/asap7/mxu_cluster/base
+
+# Inputs, by default the final ones
+VERIFY_TILE_NETLIST ?= $(VERIFY_SIGNOFF)/mxu_tile/layout/final.v
+VERIFY_CLUSTER_NETLIST ?= $(VERIFY_SIGNOFF)/mxu_cluster/layout/final.v
+VERIFY_TILE_ODB ?= $(VERIFY_TILE_BASE)/6_final.odb
+VERIFY_CLUSTER_ODB ?= $(VERIFY_CLUSTER_BASE)/6_final.odb
+VERIFY_TILE_CHAINS ?= $(VERIFY_ROOT)/build/orfs/mxu_tile/reports/asap7/mxu_tile/base/3_scan_chains.txt
+VERIFY_CLUSTER_CHAINS ?= $(VERIFY_ROOT)/build/orfs/mxu_cluster/reports/asap7/mxu_cluster/base/3_scan_chains.txt
+# Folders with SS.spef and FF.spef; none times without parasitics
+VERIFY_TILE_PARASITICS ?= $(VERIFY_SIGNOFF)/mxu_tile/parasitics
+VERIFY_CLUSTER_PARASITICS ?= $(VERIFY_SIGNOFF)/mxu_cluster/parasitics
+VERIFY_THREADS ?= 2
+
+VERIFY_SIM = cd $(VERIFY_ROOT) && $(PYTHON) scripts/sim/netlist_sim.py \
+	--tile-netlist $(VERIFY_TILE_NETLIST) --cluster-netlist $(VERIFY_CLUSTER_NETLIST) \
+	--tile-chains $(VERIFY_TILE_CHAINS) --cluster-chains $(VERIFY_CLUSTER_CHAINS) --out $(VERIFY_OUT)
+
+.PHONY: verify verify-scan verify-reset verify-power-cycle verify-flat-timing verify-measures verify-ir \
+	verify-placed-netlists
+
+verify: verify-reset verify-scan verify-power-cycle verify-flat-timing verify-measures verify-ir
+
+verify-reset:
+	$(VERIFY_SIM) reset
+
+verify-scan:
+	$(VERIFY_SIM) scan
+
+verify-power-cycle:
+	$(VERIFY_SIM) power-cycle
+
+# One session for each mode and corner; every session runs, and any failure
+# fails the target.
+verify-flat-timing:
+	mkdir -p $(VERIFY_OUT)/flat_timing
+	@failed=0; \
+	for corner in slow fast; do \
+		code=$$([ $$corner = slow ] && echo SS || echo FF); \
+		tile_spef=$(VERIFY_TILE_PARASITICS)/$$code.spef; \
+		cluster_spef=$(VERIFY_CLUSTER_PARASITICS)/$$code.spef; \
+		[ "$(VERIFY_TILE_PARASITICS)" = none ] && tile_spef=none; \
+		[ "$(VERIFY_CLUSTER_PARASITICS)" = none ] && cluster_spef=none; \
+		for mode in func shift; do \
+			cd $(VERIFY_ROOT) && FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+			FLAT_TILE_NETLIST=$(VERIFY_TILE_NETLIST) FLAT_CLUSTER_NETLIST=$(VERIFY_CLUSTER_NETLIST) \
+			FLAT_TILE_SPEF=$$tile_spef FLAT_CLUSTER_SPEF=$$cluster_spef FLAT_OUT=$(VERIFY_OUT)/flat_timing \
+			sta -no_init -no_splash -exit -threads $(VERIFY_THREADS) scripts/sta/flat_timing.tcl \
+				> $(VERIFY_OUT)/flat_timing/$${mode}_$$corner.log 2>&1; \
+			status=$$?; \
+			grep -E '^(flat|PASS|FAIL)' $(VERIFY_OUT)/flat_timing/$${mode}_$$corner.log \
+				|| echo "FAIL verify_flat_timing $$mode $$corner: no verdict (exit $$status)"; \
+			if [ $$status -ne 0 ]; then failed=1; fi; \
+		done; \
+	done; \
+	exit $$failed
+
+# Every measure runs; any miss fails the target.
+verify-measures:
+	mkdir -p $(VERIFY_OUT)/measures
+	@cd $(VERIFY_ROOT) && failed=0; \
+	run() { log=$(VERIFY_OUT)/measures/$$1.log; shift; "$$@" > $$log 2>&1 || failed=1; \
+		grep -E '^(PASS|FAIL)|^  ' $$log || { echo "FAIL $$(basename $$log .log): no verdict, see $$log"; failed=1; }; }; \
+	run tile_utilization env MEASURE_ODB=$(VERIFY_TILE_ODB) openroad -exit -no_init scripts/measure/tile_utilization.tcl; \
+	run channels env MEASURE_ODB=$(VERIFY_CLUSTER_ODB) openroad -exit -no_init scripts/measure/channels.tcl; \
+	run slvt_tile env MEASURE_ODB=$(VERIFY_TILE_ODB) MEASURE_LEVEL=tile openroad -exit -no_init scripts/measure/slvt_share.tcl; \
+	run slvt_cluster env MEASURE_ODB=$(VERIFY_CLUSTER_ODB) MEASURE_LEVEL=cluster openroad -exit -no_init scripts/measure/slvt_share.tcl; \
+	run keepout env MEASURE_ODB=$(VERIFY_CLUSTER_ODB) openroad -exit -no_init scripts/measure/keepout.tcl; \
+	run act_latency env MEASURE_TILE_NETLIST=$(VERIFY_TILE_NETLIST) MEASURE_CLUSTER_NETLIST=$(VERIFY_CLUSTER_NETLIST) \
+		sta -no_init -no_splash -exit scripts/measure/act_latency.tcl; \
+	exit $$failed
+
+verify-ir:
+	cd $(VERIFY_ROOT) && $(PYTHON) scripts/ir/combined_ir.py --results $(VERIFY_SIGNOFF)
+
+# Netlists of the placed databases, for the simulations before sign-off has
+# written the final ones:
+#   make verify-placed-netlists
+#   make verify-scan VERIFY_TILE_NETLIST=build/verify/netlist/mxu_tile.v VERIFY_CLUSTER_NETLIST=build/verify/netlist/mxu_cluster.v
+verify-placed-netlists:
+	mkdir -p $(VERIFY_OUT)/netlist
+	cd $(VERIFY_ROOT) && for level in tile cluster; do \
+		base=$$([ $$level = tile ] && echo $(VERIFY_TILE_BASE) || echo $(VERIFY_CLUSTER_BASE)); \
+		NETLIST_ODB=$$base/3_place.odb NETLIST_OUT=$(VERIFY_OUT)/netlist/mxu_$$level.v \
+			openroad -exit -no_init scripts/sim/write_netlist.tcl || exit 1; \
+	done
