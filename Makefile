@@ -9,7 +9,10 @@ help:
 	@echo "make ci               CI: model tests, function checks, tile flow to global placement, early checks"
 	@echo "make cases            regenerate the testbench's case files"
 	@echo "make model-test       reference model tests"
-	@echo "make signoff          every level from a clean checkout to GDS, then the sign-off command and own scripts"
+	@echo "make tile-place       tile flow through placement (flow/mxu_tile/tile.mk has the later stages)"
+	@echo "make cluster-place    top flow through placement on the tile's views"
+	@echo "make verify           own netlist simulations, flat timing, measures and combined IR (flow/verify.mk)"
+	@echo "make picture          layout picture of the placed top for the README"
 
 ci:
 	scripts/ci.sh
@@ -20,8 +23,12 @@ model-test:
 cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
+picture:
+	IMG_ODB=build/orfs/mxu_cluster/results/asap7/mxu_cluster/base/3_place.odb IMG_OUT=doc/images/cluster_placed.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/images/layout_picture.tcl
+
 -include flow/mxu_tile/tile.mk
 -include flow/mxu_cluster/cluster.mk
 -include flow/verify.mk
 
-.PHONY: help ci model-test cases
+.PHONY: help ci model-test cases picture
