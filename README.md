@@ -12,7 +12,48 @@ switched rail (VDD_TILE); the top is always on (VDD_AON).
 
 ![placed cluster](doc/images/cluster_placed.png)
 
-STATUS_TABLE
+## Status
+
+Figures are from the runs named, on the commits in runs/runs.csv; the README
+itself was last brought up to date at the commit that changed it. Nothing is
+signed off yet: the sign-off command has not given SIGNOFF PASS at either
+level, and every known miss is listed in `signoff/pending`.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| throughput | 256 products per cycle | 256, exactly 512 cycles a pass with alternating directions | bench `test=workload` |
+| testbench | every run passes | 11 of 11 runs pass, 24.5 s of simulation | `signoff run --only design,bench` |
+| mutants | 26 of 30, 14 of 20 in control | cluster 28 of 30 and 16 of 20; tile 29 of 30 and 19 of 20 | `--only mutants` at both levels |
+| coverage | 90% of lines and branches | cluster 100% and 99.6%; tile 100% and 99.1% | `--only coverage` (not yet in CI) |
+| tile size | 26,000 cells planned, 52,000 ceiling | 33,331 cells, 4,340 um2 of standard cells and 4 SRAMs | tile_006 synthesis |
+| top size | 14,000 cells planned, 28,000 ceiling | 17,165 cells | cluster synthesis on e6f1a1e |
+| core clock, tile | 1.111 ns at SS 0.63 V 100 C, 5% derates | placed WNS -0.6 ps, TNS -2.5 ps, scan flops in | tile_005 |
+| core clock, top | 1.111 ns | placed WNS -472 ps, all at tile pins of views from the clockless tile | cluster_003 |
+| tile utilization | 54% | 61.5% at 148 x 120 um (miss, listed) | tile_005 |
+| cluster outline | about 2:1, even bump columns | 700 x 300 um, 14 bump columns | cluster_002 |
+| channels | at most 12 um | 11.98 um | cluster floorplan check |
+| monitor keep-out | 30 x 30 um at (225, 150), no cells or routing below M8 | blockages on M1 to M7, no cell inside | cluster floorplan check |
+| SLVT share | at most 25% of cells | tile 0.6 to 1.2% at placement, top 0% | tile_005, own measure |
+| activation latency | at most 4 cycles | 4 register stages to every tile's queue | own measure on the placed netlists |
+| static IR drop | 3% at 1.25 times peak power | not measured yet | |
+| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at both levels | not reached yet: the tile is in its clock tree stage | |
+
+## Open items
+
+* The tile's utilization misses 54% (61.5% at 148 x 120 um). The outline is
+  to be recomputed from the measured area at RTL freeze; in this cluster that
+  means a wider or taller tile and a new cluster outline on an even number of
+  bump pitches.
+* The top's placed timing rests on early views of the tile. Views from the
+  tile's clock tree and routing replace them next, with the top's tree
+  balanced to the tile's insertion delay.
+* Routing, GDS, hand-off views, the sign-off runs in both modes at both
+  levels, `make signoff`, and the netlist power-cycle, scan and flat-timing
+  runs on final netlists are still to come.
+* The four-state reset check finds `scan_out[9]` unknown after reset on the
+  placed netlist (chain 9 ends on command data without a reset).
+* The cluster-level scan simulation takes over an hour in Icarus and has not
+  finished once.
 
 ## Documents
 
