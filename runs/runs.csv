@@ -9,3 +9,9 @@ tile_004,2026-12-20,mxu_tile,cts,e312ac2,-0.039,-0.039,-0.028,-,-,5857,trial tre
 tile_005,2026-12-20,mxu_tile,place,e312ac2,-0.001,-0.002,-0.002,-,-,4884,chains ordered by clock branch (25 crossings); utilization 61.7%
 tile_005,2026-12-20,mxu_tile,cts,e312ac2,-0.005,-0.005,0.014,-,-,5579,trial tree with stock settings; 4023 hold buffers, hold met; setup miss at the act_valid clock gate enable; utilization 65.7%
 tile_006,2026-12-20,mxu_tile,gp,c32f142,-0.084,-4.117,-,-,-,5270,make tile-ci on the current RTL (33331 cells): flow and CI check pass; early sdc fails for want of [[timing.port]] in signoff/mxu_tile.toml; utilization 61.5%
+tile_007,2026-12-20,mxu_tile,place,2a41dd9,-0.002,-0.004,-0.002,-,-,4936,RTL and settings of run 006 placed again; utilization 61.5%
+tile_007,2026-12-20,mxu_tile,cts,2a41dd9,-0.000,-0.000,0.015,-,-,5398,BUFx12 tree with M5 clock wires; banks on own buffers from the register root; latency 270-310 ps slow and 153-179 ps fast; 4618 hold buffers; utilization 64.6%
+tile_007,2026-12-20,mxu_tile,grt,2a41dd9,-0.001,-0.001,0.015,0,-,5519,scan_en buffer tree (85 buffers) before routing; 69 more hold buffers; utilization 64.9%
+cluster_003,2026-12-20,mxu_cluster,place,b45a86f,0.004,0.000,-0.006,-,-,3021,tile views from its 4_cts (copied); one corner a session; with the scan_out false path from the clamp enable register (without it -0.371 at 7 scan_out ports); flow files from the working tree
+cluster_003,2026-12-20,mxu_cluster,cts,b45a86f,-0.028,-0.040,-0.020,-,-,3146,clock-stop gates at the tile pins; clock wires estimated on M5; 17 balance buffers; tiles -7 to +11 ps from the register mean (717.5 ps slow); 2034 hold buffers; hold from the fast corner alone (the flow's two-corner repair saw +0.010)
+cluster_003,2026-12-20,mxu_cluster,grt,b45a86f,-0.304,-1.416,0.010,0,-,3344,flow's two-corner figures with the SDC before the scan_out false path (worst at scan_out[3]); scan_en tree of 75 buffers built before global routing

@@ -16,8 +16,8 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(CLUSTER_THREADS) \
 	DONT_USE_CELLS='$(CLUSTER_DONT_USE)'
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-synth-netlist cluster-placed-odb \
-	cluster-check-floorplan cluster-spine-route cluster-bump-sources
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final \
+	cluster-synth-netlist cluster-placed-odb cluster-check-floorplan cluster-spine-route cluster-bump-sources
 
 # Synthesis alone needs no tile abstract; the database of the synthesized
 # netlist (1_synth.odb) is made by the floorplan target, once the LEF exists.
@@ -29,6 +29,19 @@ cluster-floorplan: cluster-synth
 
 cluster-place: cluster-floorplan
 	$(CLUSTER_ORFS) place
+
+# Each later stage is one call of the flow, which builds the stages before
+# it: a second call found the libraries newer than the global placement
+# and placed the top again.
+cluster-cts: cluster-synth
+	$(CLUSTER_ORFS) cts
+
+cluster-route: cluster-synth
+	$(CLUSTER_ORFS) route
+
+# Routed database, SPEF and GDS with the tile's own GDS merged
+cluster-final: cluster-synth
+	$(CLUSTER_ORFS) finish
 
 # Paths that other steps read
 cluster-synth-netlist:

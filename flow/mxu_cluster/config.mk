@@ -38,6 +38,7 @@ MXU_TILE_VIEWS ?= $(MXU_ROOT)/build/orfs/mxu_tile/results/asap7/mxu_tile/base
 MXU_TILE_LEF = $(MXU_TILE_VIEWS)/mxu_tile.lef
 MXU_TILE_SLOW = $(wildcard $(MXU_TILE_VIEWS)/mxu_tile_slow.lib)
 MXU_TILE_FAST = $(wildcard $(MXU_TILE_VIEWS)/mxu_tile_fast.lib)
+export MXU_TILE_SLOW_LIB = $(MXU_TILE_SLOW)
 export ADDITIONAL_LEFS = $(MXU_TILE_LEF)
 ifneq ($(MXU_TILE_SLOW),)
 export VERILOG_FILES = $(MXU_CLUSTER_RTL)
@@ -106,8 +107,12 @@ export POST_GLOBAL_PLACE_TCL = $(MXU_CLUSTER_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(MXU_CLUSTER_FLOW)/post_detail_place.tcl
 
 # Clock tree and repair
-# Port budgets count from the built tree, so the tree hook reads the SDC
-# again and repairs timing itself.
+# The tree builder's own clusters gave the top's registers the smallest
+# spread of those tried (86 ps at the slow corner, against 104 with 16
+# sinks within 30 um). clock_balance.tcl then trims the tiles against the
+# registers. Port budgets count from the built tree, so the tree hook reads
+# the SDC again and repairs timing itself.
+export PRE_CTS_TCL = $(MXU_CLUSTER_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MXU_CLUSTER_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
@@ -115,7 +120,13 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(MXU_CLUSTER_FLOW)/spine_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MXU_CLUSTER_FLOW)/pre_global_route.tcl
 
-# Final report
+# Final report and GDS
+# The tile's own GDS is merged in place of its abstract. The drop is judged
+# by sign-off from the bump feed points, so the flow's own analysis, which
+# would feed each net from all its top straps, is left out.
+export ADDITIONAL_GDS = $(MXU_ROOT)/build/orfs/mxu_tile/results/asap7/mxu_tile/base/6_final.gds
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 export PRE_FINAL_REPORT_TCL = $(MXU_CLUSTER_FLOW)/final_rc.tcl

@@ -1,11 +1,19 @@
-# Timing repair against the built tree
+# Tile clocks balanced, then timing repair against the built tree
 #
 # Port budgets count from the mean clock arrival at the top's registers,
-# which exists only now, so the SDC is read again before repair.
+# which exists only now, so the SDC is read again before the balance and
+# once more after it, when the mean has moved.
 
+set here [file dirname [info script]]
 set ::clock_tree_built 1
+source $::env(MXU_CLUSTER_SDC)
+estimate_parasitics -placement
+source $here/clock_balance.tcl
+
 source $::env(MXU_CLUSTER_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+source $here/clock_report.tcl

@@ -29,6 +29,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MXU_SRAM)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MXU_SRAM)
 
+# The typical corner serves only the top's views (make tile-abstract).
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MXU_SRAM)
+
 # Threshold flavours
 # LVT comes first, so flops, clock buffers and ties are LVT. RVT and SLVT
 # are there for the mapper and the resizer; SLVT is held to 25% of the cells.
@@ -88,8 +91,13 @@ export PRE_DETAIL_PLACE_TCL = $(MXU_TILE_FLOW)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(MXU_TILE_FLOW)/post_detail_place.tcl
 
 # Clock tree and repair
-# Port budgets count from the built tree, so the tree hook reads the SDC
-# again and repairs timing itself.
+# One BUFx12 size, with clock wires estimated on M5. The banks' clock pins
+# are taken off the tree before it is built and fed from the register tree
+# after, by buffers of their own. Port budgets count from the built tree, so
+# the post-tree hook reads the SDC again and repairs timing itself.
+export PRE_CTS_TCL = $(MXU_TILE_FLOW)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MXU_TILE_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
@@ -98,3 +106,6 @@ export SETUP_SLACK_MARGIN = 0
 # than alone, so the tile repairs hold to 15 ps.
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(MXU_TILE_FLOW)/pre_global_route.tcl

@@ -12,7 +12,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(TILE_THREADS)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-gp tile-ci tile-check tile-check-floorplan tile-placed-odb \
-	tile-abstract
+	tile-cts tile-grt tile-route tile-final tile-abstract tile-image
 
 # ORFS tracks neither the design configuration nor most hooks, so a change
 # to either starts again from synthesis.
@@ -29,6 +29,19 @@ tile-floorplan: tile-synth
 
 tile-place: tile-floorplan
 	$(TILE_ORFS) place
+
+tile-cts: tile-place
+	$(TILE_ORFS) cts
+
+tile-grt: tile-cts
+	$(TILE_ORFS) grt
+
+tile-route: tile-cts
+	$(TILE_ORFS) route
+
+# Fill, extraction (6_final.spef), netlist and GDS
+tile-final: tile-route
+	$(TILE_ORFS) finish
 
 tile-gp: tile-floorplan
 	$(TILE_ORFS) $(TILE_RESULTS)/3_3_place_gp.odb
@@ -54,12 +67,12 @@ tile-ci: tile-gp
 		--early build/orfs/mxu_tile/results/asap7/mxu_tile/base/3_3_place_gp.odb \
 		--out build/signoff-early/mxu_tile
 
-# Abstract for the top: LEF and a Liberty view for each corner
+# Abstract for the top: LEF and a Liberty view for each corner (slow, typ, fast)
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the views come from a copy of the stage's SDC without set_driving_cell.
-# Each corner gets a session of its own, since with both loaded the fast
-# view takes the slow clock-to-output. TILE_VIEW_STAGE=3_place gives the top a
-# placed outline and pins before the tile is routed.
+# Each corner gets a session of its own, since with several loaded the fast
+# view takes the slow clock-to-output. TILE_VIEW_STAGE=4_cts gives the top the
+# built tree's latency before the tile is routed.
 TILE_VIEW_STAGE ?= 6_final
 TILE_VIEW_STEM = $(firstword $(subst _, ,$(TILE_VIEW_STAGE)))_abstract
 
@@ -67,7 +80,12 @@ tile-abstract:
 	cd $(TILE_RESULTS) && ln -sf $(TILE_VIEW_STAGE).odb $(TILE_VIEW_STEM).odb \
 		&& grep -v '^set_driving_cell' $(TILE_VIEW_STAGE).sdc > $(TILE_VIEW_STEM).sdc \
 		&& if [ -f $(TILE_VIEW_STAGE).spef ]; then ln -sf $(TILE_VIEW_STAGE).spef $(TILE_VIEW_STEM).spef; fi
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		$(TILE_ORFS) do-generate_abstract \
 			ABSTRACT_SOURCE=$(TILE_VIEW_STEM) CORNERS=$$corner || exit 1; \
 	done
+
+# Layout picture of the routed tile for the documents
+tile-image:
+	cd $(TILE_ROOT) && IMG_ODB=$(TILE_RESULTS)/6_final.odb IMG_OUT=doc/images/tile_routed.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/images/layout_picture.tcl

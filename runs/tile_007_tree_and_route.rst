@@ -1,0 +1,83 @@
+Tile run 007: clock tree, routing and sign-off
+================================================
+
+The RTL and settings of run 006 (current RTL, 33,331 synthesized cells)
+were placed again and taken through the tree, global and detailed routing,
+fill, extraction and GDS, on 8 threads. Placement was unchanged and ended
+at -2.0 ps WNS and -4.2 ps TNS at the slow corner, 61.5% utilization.
+
+Clock tree
+----------
+
+The tree is built from BUFx12 alone with clock wires estimated on M5
+(``set_wire_rc -clock -layer M5``), where the platform's default assumes
+51 ohm/um. The builder still makes one tree for the 25 clock gates and one
+for the 757 ungated registers, and balances the 25 gated branches with 14
+delay buffers. The four banks are taken off the tree before it is built.
+Hung straight on the nearest register leaf, they sat 46 to 94 um from its
+driver and were clocked 35 to 80 ps after the registers, which would have
+added that much hold delay to every one of the 556 bank inputs. Each pin
+channel now gets a BUFx12 beside its two clock pins, fed by one trunk
+buffer from the register tree's root net.
+
+::
+
+   slow: 4778 registers, latency min 270.0 mean 293.2 max 309.7 ps, spread 39.8 ps
+   fast: 4778 registers, latency min 153.1 mean 167.8 max 178.8 ps, spread 25.7 ps
+   g_bank\[0\].u_sram/u_macro/clk: slow 297.3 ps
+   g_bank\[3\].u_sram/u_macro/clk: fast 172.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial tree of run 005 (stock settings)
+     - run 007
+   * - register clock latency, slow corner
+     - 177 to 420 ps
+     - 270 to 310 ps (mean 293)
+   * - register clock latency, fast corner
+     - not recorded
+     - 153 to 179 ps (mean 168)
+   * - spread of the register latencies, slow / fast
+     - 242 ps / not recorded
+     - 40 ps / 26 ps
+   * - bank clock pins against the register mean, slow / fast
+     - on the gates' tree (174 um of sink wire)
+     - -7 to +4 ps / +4 to +14 ps
+   * - setup after the tree and repair
+     - -5.0 ps
+     - -0.01 ps
+   * - hold endpoints before repair, buffers inserted
+     - 5,061, 4,023
+     - 4,308, 4,618 (worst +15.0 ps with 15 ps asked)
+
+Hold is repaired to the flow's 15 ps margin. Of the endpoints that the
+repair log samples, 420 are scan inputs between neighbouring flops, 36 are
+port registers (timed from the mean clock arrival with no outside delay)
+and one is a bank input. The hold count did not fall with the skew,
+because with a 15 ps margin nearly every short shift path needs a buffer
+whatever the tree does.
+
+Scan enable
+-----------
+
+The global router reported ``scan_en`` with 4,804 terminals. The
+functional SDC holds it at 0, so neither ``buffer_ports`` nor
+``repair_design`` touched it after run 004, and the scan and clock-gate
+enables all hung on the port's own net, at 38 ns of slew::
+
+   [WARNING GRT-0281] Net scan_en has a large fanout of 4804 terminals.
+   g_lane[1].u_lane/final_rows[22]$_DFF_P_/SE  320.00 38340.16 -38020.16 (VIOLATED)
+
+A pre-route hook lifts the case analysis, buffers the port, lets
+``repair_design`` build the tree (85 buffers) and sets the case analysis
+again. A first attempt inside the tree hook built nothing, because
+``repair_design`` ran before the new net had parasitics.
+
+Routing
+-------
+
+Global routing had no overflow anywhere (22.7% of the M2 to M6 resources
+used, 283,527 um). After repair on its parasitics, setup was at -0.9 ps
+and hold at +15.0 ps, so detailed routing was started.
