@@ -18,15 +18,16 @@ The view gives the tile's clock tree path as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on its clock pin (240 to 312 ps at the slow corner,
 151 to 218 ps at the fast one). With ideal clocks OpenSTA subtracts it at
 the tile's clock pin, so placement already times a tile as if its flops
-were clocked with the top's::
+were clocked with the top's (here with the early view)::
 
    1081.0 ^ g_tile[0].u_tile/clk_core (mxu_tile)
    -280.2  800.8   macro clock tree delay
 
 No latency has to be set by hand before the tree. The -472 ps of run 002
 came from the early view, which we wrote from the tile before it had a
-tree: its arcs held no clock latency, while its clock tree path (767 ps)
-was the delay of the unbuffered clock net.
+tree: its arcs held no clock latency, while its clock tree path was the
+delay of the unbuffered clock net, so the subtraction made every path into
+a tile pin that much too short.
 
 Clock tree
 ----------
@@ -68,18 +69,27 @@ clusters gave the least, so they stay.
 .. list-table::
    :header-rows: 1
 
-   * - clock figure (after the tree and repair)
+   * - clock figure, after the tree and its repair
      - slow
      - fast
-   * - ``clk_core`` mean register latency
-     - 717.5 ps
-     - 454.4 ps
-   * - tiles' flops against that mean
+   * - ``clk_core`` register latency, min / mean / max
+     - 681 / 718 / 756 ps
+     - 421 / 454 / 493 ps
+   * - ``clk_core`` spread over the 3,137 registers
+     - 75 ps
+     - 72 ps
+   * - tiles' flops (pin plus the view's middle) against the mean
      - -7 to +11 ps
      - not balanced separately
-   * - ``clk_fab`` mean register latency
-     - 79.0 ps
-     - 47.6 ps
+   * - ``clk_fab`` register latency, min / mean / max
+     - 78.4 / 79.0 / 79.6 ps
+     - 46.9 / 47.6 / 48.3 ps
+
+The figures are from placement parasitics with clock wires on M5, one
+corner a session. The clock-stop gates are clocked about 300 ps before
+the registers, as the tiles' insertion delay asks, so the enable register
+of the gates (``tile_clock_enable``) launches late against them and met
+with 0.2 ps to spare after repair.
 
 Clamp enable at the test outputs
 --------------------------------
@@ -105,8 +115,8 @@ Scan enable
 -----------
 
 The functional SDC holds ``scan_en`` at 0, and the resizer neither buffers
-a port under case analysis nor repairs its net. After the tree of run 003
-the port's net still drove 3,216 pins (3,208 scan flops and eight tiles).
+a port under case analysis nor repairs its net. After the tree the port's
+net still drove 3,216 pins, the scan flops' enables and the eight tiles.
 The first routing attempt was stopped in detailed routing, and
 ``pre_global_route.tcl`` now lifts the case analysis, buffers the port,
 lets ``repair_design`` build the tree (75 buffers) and sets it again.
@@ -114,9 +124,70 @@ lets ``repair_design`` build the tree (75 buffers) and sets it again.
 Results
 -------
 
-RESULTS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS, slow
+     - hold, fast
+     - other
+   * - run 002, placed, early view
+     - -471.7 ps / -13.28 ns
+     - -457.1 ps (no hold repair)
+     -
+   * - placed, ``4_cts`` view
+     - +4.2 ps / 0
+     - -5.5 ps (no hold repair)
+     - 69% utilization with the tiles
+   * - tree and repair
+     - -28.1 ps / -0.04 ns (3 endpoints)
+     - -19.5 ps (-4.6 ns)
+     - 2,034 hold buffers, 3,146 um2 of cells
+   * - global route, flow's own figures
+     - -304.3 ps / -1.42 ns
+     - +10.0 ps
+     - no overflow, M4 at 19% and M7 at 0.02%
+   * - detailed route
+     - not reached
+     - not reached
+     - 2,885 violations after the first pass
+
+Every figure above but the global route's is from one corner a session,
+with the functional SDC as committed (so with the ``scan_out`` false
+path). The global route's figures are the flow's, with both corners in
+one session and the SDC from before the false path, whose only misses
+are the ``scan_out`` ports.
+
+The remaining setup misses are ``accepted[6]``, ``accepted[7]`` and
+``act_ready`` of the activation broadcast, from ``act_first`` (450 ps
+outside) through the count of the pass's accepted beats, with one 208 ps
+stretch of wire from the west pins. The hold misses at the fast corner
+are the west input registers of both streams (``in_data``, ``in_scale``, ``in_addr``),
+whose clock arrives 30 to 40 ps after the mean from which the ports'
+zero minimum delay counts. The flow's repair, with both corners in one
+session, saw them met with its 10 ps margin::
+
+   u_weight_router.in_data[3]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)  502.20  482.68  -19.52 (VIOLATED)
+
+The sign-off command's early run on the database after the tree passed
+its constraint checks (``sdc``, ``constrained``, ``exceptions``), taps and
+lock, with the false path in place.
 
 Open
 ----
 
-OPEN_ITEMS
+Detailed routing was slow with both levels routing at once on 15 cores:
+the first pass took 25 minutes and left 2,885 violations, and the second
+pass was at 50% (3,171) when this record was written. The final stage
+(fill, extraction, SPEF) follows it in the background. The GDS merge
+cannot finish until the tile's routed GDS exists.
+
+Not run: the sign-off command on the routed top, hold and setup on
+extracted parasitics, DRC and LVS, power and the drop analysis.
+
+The top is balanced to the tile's ``4_cts`` view. Once the tile's routed
+views exist, the tree should be built again against them, since a view
+taken before routing can be some tens of ps off the routed tile's
+latency. A larger hold margin (about 40 ps) would also cover the
+fast-corner misses at the west input registers that the flow's own
+two-corner session does not see.

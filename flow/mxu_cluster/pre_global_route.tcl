@@ -2,9 +2,10 @@
 
 # Scan enable tree
 # The functional SDC holds scan_en at 0, and the resizer neither buffers a
-# port under case analysis nor repairs its net, so the 3,208 scan flops and
-# eight tiles hung on the port's own net. The case analysis is lifted while
-# the port gets a buffer and repair_design builds the tree, then set again.
+# port under case analysis nor repairs its net, so the 3,216 scan enables
+# of the top's flops and tiles hung on the port's own net. The case
+# analysis is lifted while the port gets a buffer and repair_design builds
+# the tree, then set again.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_enable [get_ports scan_en]
