@@ -83,7 +83,8 @@ set_output_delay {*}$fab -min 0 [get_ports {scan_out[9]}]
 # Chains 0 to 7 leave through the clamps of the tiles' last scan outputs.
 # Nothing samples scan_out in functional mode, and the tester reads it
 # only in shift, where test_mode holds the clamps open, so the clamp
-# enable's register has no capturing end at these ports. Its path through
+# enable's register has no capturing end at these ports (an assertion in
+# mxu_rail_sequencer holds the clamps open in test mode). Its path through
 # the clamp enable tree and across the spine to the centre channel took
 # 1.2 ns. The tiles' own chain ends stay timed to the ports.
 set_false_path -from [get_cells {u_rail_sequencer.pass*}] -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]

@@ -146,6 +146,14 @@ module mxu_rail_sequencer
   assign clamp_pass = pass || test_mode;
   assign rail_req = request || test_mode;
 
+  // The functional constraints take the path from the pass register to the
+  // test outputs as false, because the tester reads them only in test mode.
+  always_comb begin
+    if (test_mode) begin
+      assert (clamp_pass);
+    end
+  end
+
   assign clamping = (state == CLAMP);
   assign in_transition = (state != OFF) && (state != ON);
   assign rail_fault_set = fault;
