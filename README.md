@@ -28,7 +28,7 @@ level, and every known miss is listed in `signoff/pending`.
 | tile size | 26,000 cells planned, 52,000 ceiling | 33,331 cells, 4,340 um2 of standard cells and 4 SRAMs | tile_006 synthesis |
 | top size | 14,000 cells planned, 28,000 ceiling | 17,165 cells | cluster synthesis on e6f1a1e |
 | core clock, tile | 1.111 ns at SS 0.63 V 100 C, 5% derates | placed WNS -0.6 ps, TNS -2.5 ps, scan flops in | tile_005 |
-| core clock, top | 1.111 ns | placed WNS -472 ps, all at tile pins of views from the clockless tile | cluster_003 |
+| core clock, top | 1.111 ns | placed WNS +4.2 ps on the tile's post-tree views; after the tree -28 ps (3 endpoints), hold -20 ps before routing repair | cluster_003 |
 | tile utilization | 54% | 61.5% at 148 x 120 um (miss, listed) | tile_005 |
 | cluster outline | about 2:1, even bump columns | 700 x 300 um, 14 bump columns | cluster_002 |
 | channels | at most 12 um | 11.98 um | cluster floorplan check |
@@ -36,7 +36,10 @@ level, and every known miss is listed in `signoff/pending`.
 | SLVT share | at most 25% of cells | tile 0.6 to 1.2% at placement, top 0% | tile_005, own measure |
 | activation latency | at most 4 cycles | 4 register stages to every tile's queue | own measure on the placed netlists |
 | static IR drop | 3% at 1.25 times peak power | not measured yet | |
-| routing, DRC, LVS, hold, sign-off | SIGNOFF PASS at both levels | not reached yet: the tile is in its clock tree stage | |
+| clock tree, tile | | latency 270 to 310 ps (slow), 153 to 179 ps (fast); 4,618 hold buffers; WNS 0 ps | tile_007 |
+| clock tree, top | balanced to the tile's insertion delay | register latency 681 to 756 ps (slow), tiles' flops -7 to +11 ps from the registers' mean | cluster_003 |
+| global route | no overflow | tile 0 overflow at WNS -1 ps; top 0 overflow | tile_007, cluster_003 |
+| routing, DRC, LVS, sign-off | SIGNOFF PASS at both levels | not reached yet: detailed routing of both levels was still running at this commit | |
 
 ## Open items
 
@@ -44,9 +47,14 @@ level, and every known miss is listed in `signoff/pending`.
   to be recomputed from the measured area at RTL freeze; in this cluster that
   means a wider or taller tile and a new cluster outline on an even number of
   bump pitches.
-* The top's placed timing rests on early views of the tile. Views from the
-  tile's clock tree and routing replace them next, with the top's tree
-  balanced to the tile's insertion delay.
+* The top was placed and its tree balanced on the tile's views from after
+  the tile's clock tree; it is to be balanced again on the routed tile's
+  views. Two setup endpoints (`act_first` into the accepted-beat count,
+  -28 ps) and the hold of the west input registers (about -20 ps at the
+  fast corner) are open after the top's tree.
+* The functional constraints take the clamp enable's path to `scan_out[0]`
+  to `scan_out[7]` as false (test mode holds the clamps open, stated by an
+  assertion in the rail sequencer).
 * Routing, GDS, hand-off views, the sign-off runs in both modes at both
   levels, `make signoff`, and the netlist power-cycle, scan and flat-timing
   runs on final netlists are still to come.
