@@ -81,3 +81,31 @@ Routing
 Global routing had no overflow anywhere (22.7% of the M2 to M6 resources
 used, 283,527 um). After repair on its parasitics, setup was at -0.9 ps
 and hold at +15.0 ps, so detailed routing was started.
+
+Detailed routing converged in eight iterations to no violation, in 58
+minutes, while the top's detailed routing shared the machine::
+
+   [INFO DRT-0199]   Number of violations = 9050.
+   [INFO DRT-0199]   Number of violations = 1040.
+   [INFO DRT-0199]   Number of violations = 682.
+   [INFO DRT-0199]   Number of violations = 22.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 221859 um.
+   Total number of vias = 369447.
+
+The first iteration's markers were mostly end-of-line keep-outs and
+rechecks on M2 and M3 (2,847 and 1,694 on M2). The platform has no antenna
+rules, and ``check_antennas`` found nothing.
+
+Reading the extracted SPEF back, OpenSTA dropped nodes of the three SRAM
+clock nets::
+
+   [WARNING STA-1652] .../6_final.spef line 1853907, pin sram_clock_trunk:16 not found.
+
+The tree hook had given each of those nets the name of the buffer that
+drives it, so the reader took a net's inner node for a pin of the
+instance. The hook now names the nets ``sram_clock_feed`` and
+``sram_clock_pair_0`` and ``_1``. This database was not rebuilt for that.
+Its three nets were renamed on the routed and filled databases by a
+one-off odb script, and the final report, extraction and GDS were run
+again from there.

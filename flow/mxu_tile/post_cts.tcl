@@ -31,7 +31,7 @@ set trunk [odb::dbInst_create $block $buffer sram_clock_trunk]
 $trunk setLocation $root_x $root_y
 $trunk setPlacementStatus PLACED
 [$trunk findITerm A] connect $root_net
-set trunk_net [odb::dbNet_create $block sram_clock_trunk]
+set trunk_net [odb::dbNet_create $block sram_clock_feed]
 $trunk_net setSigType CLOCK
 [$trunk findITerm Y] connect $trunk_net
 
@@ -66,7 +66,7 @@ foreach channel $channels {
     $leaf setLocation $x $y
     $leaf setPlacementStatus PLACED
     [$leaf findITerm A] connect $trunk_net
-    set leaf_net [odb::dbNet_create $block sram_clock_leaf_$index]
+    set leaf_net [odb::dbNet_create $block sram_clock_pair_$index]
     $leaf_net setSigType CLOCK
     [$leaf findITerm Y] connect $leaf_net
     foreach pin $channel {
