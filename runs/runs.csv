@@ -15,3 +15,5 @@ tile_007,2026-12-20,mxu_tile,grt,2a41dd9,-0.001,-0.001,0.015,0,-,5519,scan_en bu
 cluster_003,2026-12-20,mxu_cluster,place,b45a86f,0.004,0.000,-0.006,-,-,3021,tile views from its 4_cts (copied); one corner a session; with the scan_out false path from the clamp enable register (without it -0.371 at 7 scan_out ports); flow files from the working tree
 cluster_003,2026-12-20,mxu_cluster,cts,b45a86f,-0.028,-0.040,-0.020,-,-,3146,clock-stop gates at the tile pins; clock wires estimated on M5; 17 balance buffers; tiles -7 to +11 ps from the register mean (717.5 ps slow); 2034 hold buffers; hold from the fast corner alone (the flow's two-corner repair saw +0.010)
 cluster_003,2026-12-20,mxu_cluster,grt,b45a86f,-0.304,-1.416,0.010,0,-,3344,flow's two-corner figures with the SDC before the scan_out false path (worst at scan_out[3]); scan_en tree of 75 buffers built before global routing
+tile_007,2026-12-20,mxu_tile,route,2a41dd9,-,-,-,0,0,5519,detailed route clean after 8 iterations (9050 markers after the first) in 58 minutes on a shared machine; 221859 um
+tile_007,2026-12-20,mxu_tile,final,2a41dd9,-0.114,-3.887,0.004,0,0,5519,RCX slow corner: read_pointer fan-out net of the result buffer (138 loads at 456 ps slew) makes res_data miss by 114 ps; SRAM clock nets renamed before extraction; utilization 64.9%
