@@ -10,7 +10,7 @@ tiles, merges their 256-bit results, and holds the AHB-Lite register port,
 the rail sequencer and the clamps. The tiles are one hardened partition on a
 switched rail (VDD_TILE); the top is always on (VDD_AON).
 
-![placed cluster](doc/images/cluster_placed.png)
+![placed cluster: eight tiles around the spine, the monitor keep-out a third of the way from the west edge](doc/images/cluster_placed.png)
 
 ## Status
 
@@ -39,7 +39,9 @@ level, and every known miss is listed in `signoff/pending`.
 | clock tree, tile | | latency 270 to 310 ps (slow), 153 to 179 ps (fast); 4,618 hold buffers; WNS 0 ps | tile_007 |
 | clock tree, top | balanced to the tile's insertion delay | register latency 681 to 756 ps (slow), tiles' flops -7 to +11 ps from the registers' mean | cluster_003 |
 | global route | no overflow | tile 0 overflow at WNS -1 ps; top 0 overflow | tile_007, cluster_003 |
-| routing, DRC, LVS, sign-off | SIGNOFF PASS at both levels | not reached yet: detailed routing of both levels was still running at this commit | |
+| routing, tile | clean | detailed route 0 violations, 0 antenna violations, GDS written | tile_007 |
+| core clock, routed tile | 1.111 ns with extracted parasitics | WNS -114 ps at `res_data`: the result buffer's read pointer drives 138 output selects ahead of the 700 ps output budget | tile_007 final |
+| routing of the top, DRC, LVS, sign-off | SIGNOFF PASS at both levels | not reached: the top's detailed routing and the sign-off runs were still to come | |
 
 ## Open items
 
@@ -55,9 +57,13 @@ level, and every known miss is listed in `signoff/pending`.
 * The functional constraints take the clamp enable's path to `scan_out[0]`
   to `scan_out[7]` as false (test mode holds the clamps open, stated by an
   assertion in the rail sequencer).
-* Routing, GDS, hand-off views, the sign-off runs in both modes at both
-  levels, `make signoff`, and the netlist power-cycle, scan and flat-timing
-  runs on final netlists are still to come.
+* The routed tile misses setup by 114 ps at `res_data` (RC-extracted, slow
+  corner): the outputs leave through a select on the result buffer's read
+  pointer. The outputs are to leave straight from registers.
+* The top's routing and GDS, the hand-off views from the routed tile into
+  the top, the sign-off runs in both modes at both levels, `make signoff`,
+  and the netlist power-cycle, scan and flat-timing runs on final netlists
+  are still to come.
 * The four-state reset check finds `scan_out[9]` unknown after reset on the
   placed netlist (chain 9 ends on command data without a reset).
 * The cluster-level scan simulation takes over an hour in Icarus and has not
