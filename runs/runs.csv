@@ -17,3 +17,4 @@ cluster_003,2026-12-20,mxu_cluster,cts,b45a86f,-0.028,-0.040,-0.020,-,-,3146,clo
 cluster_003,2026-12-20,mxu_cluster,grt,b45a86f,-0.304,-1.416,0.010,0,-,3344,flow's two-corner figures with the SDC before the scan_out false path (worst at scan_out[3]); scan_en tree of 75 buffers built before global routing
 tile_007,2026-12-20,mxu_tile,route,2a41dd9,-,-,-,0,0,5519,detailed route clean after 8 iterations (9050 markers after the first) in 58 minutes on a shared machine; 221859 um
 tile_007,2026-12-20,mxu_tile,final,2a41dd9,-0.114,-3.887,0.004,0,0,5519,RCX slow corner: read_pointer fan-out net of the result buffer (138 loads at 456 ps slew) makes res_data miss by 114 ps; SRAM clock nets renamed before extraction; utilization 64.9%
+tile_007,2026-12-20,mxu_tile,signoff,2a41dd9,-0.116,-3.980,0.003,0,0,5438,SIGNOFF FAIL: output setup on res_data at all three corners and 82 slew misses (one read_pointer net); scan_out[1] without port buffer; VDD drop 0.74% against 0.6%; no recorded figures; 24 checks pass

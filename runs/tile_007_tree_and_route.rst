@@ -72,8 +72,9 @@ enables all hung on the port's own net, at 38 ns of slew::
 
 A pre-route hook lifts the case analysis, buffers the port, lets
 ``repair_design`` build the tree (85 buffers) and sets the case analysis
-again. A first attempt inside the tree hook built nothing, because
-``repair_design`` ran before the new net had parasitics.
+again. A first attempt inside the tree hook, with ``repair_design`` run
+straight after the port buffer and no new parasitic estimate in between,
+built nothing. With the estimate in between it built the tree.
 
 Routing
 -------
@@ -83,7 +84,7 @@ used, 283,527 um). After repair on its parasitics, setup was at -0.9 ps
 and hold at +15.0 ps, so detailed routing was started.
 
 Detailed routing converged in eight iterations to no violation, in 58
-minutes, while the top's detailed routing shared the machine::
+minutes, while the top was routed on the same machine::
 
    [INFO DRT-0199]   Number of violations = 9050.
    [INFO DRT-0199]   Number of violations = 1040.
@@ -109,3 +110,90 @@ instance. The hook now names the nets ``sram_clock_feed`` and
 Its three nets were renamed on the routed and filled databases by a
 one-off odb script, and the final report, extraction and GDS were run
 again from there.
+
+Final report and sign-off
+-------------------------
+
+With the extracted parasitics, setup fell from -0.9 ps at global route to
+-113.9 ps in the flow's final report, all of it on the result outputs.
+The result buffer's ``read_pointer`` drives its 256 output selects through
+a BUFx24 with 138 loads, spread over the width of the tile. The estimate at
+global route was in budget, and the routed net is not::
+
+   138  123.73   27.70   39.22  463.82 v u_result/place4881/Y (BUFx24_ASAP7_75t_SL)
+                455.95  151.78  615.60 v u_result/_1187_/A (NAND2x1_ASAP7_75t_SL)
+                               -113.90   slack (VIOLATED)
+
+The sign-off command ran every check in both modes on the routed tile and
+gave SIGNOFF FAIL, with 24 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - ``slack:output_setup/func/*``
+     - -115.5 ps at SS, -49.6 at TT, -27.3 at FF (59 of 268 outputs at SS)
+     - the ``read_pointer`` net above
+   * - ``electrical:slew/*``
+     - 82 pins over 320 ps at SS, 95 at FF, worst 466 ps
+     - every one is a load of the same net
+   * - ``electrical:port_buffers``
+     - ``scan_out[1]``
+     - chain 1 ends on a flop whose net also feeds logic, and the stitching
+       hook ties that net to the port when the port has no buffer
+   * - ``ir:drop/VDD``
+     - 0.74% (5.18 mV) against 0.6%
+     - not analysed yet
+   * - ``record``
+     - no row in runs/signoff.csv
+     - figures are recorded once the tile passes
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - -115.5 ps
+     - -49.6 ps
+     - -27.3 ps
+   * - setup, shift
+     - 3.17 ns
+     - 3.24 ns
+     - 3.26 ns
+   * - hold, both modes
+     - 20.4 ps
+     - 11.0 ps
+     - 2.7 ps
+
+Clock latency at the slow corner is 274 ps, skew 38.5 ps, clock slew
+23.8 ps and the port registers lie within 11.8 ps of the mean arrival.
+Hold was repaired to 15 ps on estimates and ended at 2.7 ps at the fast
+corner after extraction. The cell area is 5,438 um2 (39,980 placed cells,
+4,778 registers), utilization 64.9%, power 26.4 mW on the workload, and
+DRC, LVS, routing, gate simulation, equivalence, coverage and mutants
+pass.
+
+Views for the top (``make tile-abstract``) were written from the tree
+database as soon as it was repaired, then again from ``6_final`` with its
+SPEF: ``mxu_tile.lef``, ``mxu_tile_slow.lib``, ``mxu_tile_typ.lib`` and
+``mxu_tile_fast.lib`` beside ``6_final.v``, ``6_final.spef`` and
+``6_final.gds``.
+
+Open
+----
+
+The ``read_pointer`` net needs to be split. The quickest route is an ECO
+round on the routed tile (``repair_design`` and ``repair_timing`` on the
+extracted parasitics, incremental routing, fill), which also gives
+``scan_out[1]`` its buffer. In the RTL, registering the select ahead of the
+result outputs removes the path, which was written up for the RTL after
+run 004. The stitching hook should insert a buffer wherever a chain ends on a
+port without one. The VDD drop needs a look at the grid around the
+datapath. None of this was run in this pass. Detailed routing took an hour
+while the top was routed at the same time, so a further pass from the tree
+to sign-off takes about two hours.

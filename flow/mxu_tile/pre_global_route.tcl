@@ -10,6 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 set scan_enable_port [get_ports scan_en]
 unset_case_analysis $scan_enable_port
 
+# Port buffer, unless the port already drives one alone
 set port_net [[$block findBTerm scan_en] getNet]
 if {[llength [$port_net getITerms]] > 1} {
     set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
