@@ -41,7 +41,9 @@ level, and every known miss is listed in `signoff/pending`.
 | global route | no overflow | tile 0 overflow at WNS -1 ps; top 0 overflow | tile_007, cluster_003 |
 | routing, tile | clean | detailed route 0 violations, 0 antenna violations, GDS written | tile_007 |
 | core clock, routed tile | 1.111 ns with extracted parasitics | WNS -114 ps at `res_data`: the result buffer's read pointer drives 138 output selects ahead of the 700 ps output budget | tile_007 final |
-| routing of the top, DRC, LVS, sign-off | SIGNOFF PASS at both levels | not reached: the top's detailed routing and the sign-off runs were still to come | |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, antennas, gate simulation, equivalence, coverage, mutants among them); setup -115.5 ps at `res_data` (SS), 82 slew pins on the same net, `scan_out[1]` without a port buffer, VDD drop 0.74% against 0.6%, no recorded figures | tile_007, `signoff run signoff/mxu_tile.toml` |
+| hold, tile | met at every corner | +20.4 ps (SS), +11.0 ps (TT), +2.7 ps (FF) | tile_007 sign-off |
+| routing of the top, sign-off of the top | SIGNOFF PASS | not reached: the top's detailed routing was running at this commit | |
 
 ## Open items
 
