@@ -1,13 +1,19 @@
 // Result buffer: two words of eight FP32 results toward the top.
-// A word is assembled in place at the tail, four results from an even repeat
-// in its low half and four from the odd repeat in its high half, and becomes
-// visible when the high half is written.
+// The head register drives the tile's res_* outputs straight from flops. A
+// word is assembled in the spare entry, four results from an even repeat in
+// its low half and four from the odd repeat in its high half; the push moves
+// it into the head when the head is free or popped in the same cycle.
 //
 // Two entries are enough. A tile completes at most one word in 32 advancing
 // cycles and starts the next word's low half 16 advancing cycles after a
 // push. The push that fills the buffer raises res_full in the next cycle, and
 // the top drops run within about 8 cycles, so neither half of another word
 // can arrive before run is low.
+//
+// res_pop arrives late from the top, so it reaches only the count, the flags
+// and the head's clock gate. The head's data select follows full alone,
+// because a full buffer takes no push and a buffer that is not full loads
+// the head only from a push.
 module mxu_result_buffer (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,73 +31,82 @@ module mxu_result_buffer (
   output logic         full
 );
 
-  logic         write_pointer;
-  logic         read_pointer;
-  logic [1:0]   count;
-  logic         push;
-  logic [127:0] low_data [2];
-  logic [127:0] high_data [2];
-  logic [4:0]   tags [2];
+  logic       [1:0] count;
+  logic       [1:0] count_next;
+  logic             push;
+  logic             head_load;
+  logic             spare_load;
+  logic             low_clk;
+  logic             spare_clk;
+  logic             head_clk;
+  logic     [127:0] spare_low;
+  logic     [127:0] spare_high;
+  logic       [4:0] spare_tag;
 
   assign push = capture && capture_high;
+  assign count_next = count + 2'(push) - 2'(pop);
+
+  // head: a push into a free or popped head, or the spare moving up
+  assign head_load = (push && (count == 2'd0 || pop)) || (pop && full);
+
+  // spare: a push that finds the head held (a simultaneous pop makes it unused)
+  assign spare_load = push && count != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
       count <= '0;
+      word_valid <= 1'b0;
+      full <= 1'b0;
     end else begin
-      assert (!capture || count != 2'd2);
-      assert (!pop || count != 2'd0);
-      if (push) begin
-        write_pointer <= !write_pointer;
-      end
-      if (pop) begin
-        read_pointer <= !read_pointer;
-      end
-      count <= count + 2'(push) - 2'(pop);
+      assert (!capture || !full);
+      assert (!pop || word_valid);
+      count <= count_next;
+      word_valid <= (count_next != 2'd0);
+      full <= (count_next == 2'd2);
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    logic low_clk;
-    logic high_clk;
+  mxu_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (capture && !capture_high),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
 
-    mxu_clock_gate u_low_gate (
-      .clk         (clk),
-      .enable      (capture && !capture_high && write_pointer == 1'(entry)),
-      .test_enable (scan_en),
-      .gated_clk   (low_clk)
-    );
+  mxu_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
 
-    mxu_clock_gate u_high_gate (
-      .clk         (clk),
-      .enable      (push && write_pointer == 1'(entry)),
-      .test_enable (scan_en),
-      .gated_clk   (high_clk)
-    );
+  mxu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    logic [127:0] low_word;
-    logic [127:0] high_word;
-    logic [4:0]   tag_word;
-
-    always_ff @(posedge low_clk) begin
-      low_word <= capture_data;
-    end
-
-    always_ff @(posedge high_clk) begin
-      high_word <= capture_data;
-      tag_word <= {capture_pass, capture_index};
-    end
-
-    assign low_data[entry] = low_word;
-    assign high_data[entry] = high_word;
-    assign tags[entry] = tag_word;
+  always_ff @(posedge low_clk) begin
+    spare_low <= capture_data;
   end
 
-  assign word_valid = (count != 2'd0);
-  assign full = (count == 2'd2);
-  assign word_data = {high_data[read_pointer], low_data[read_pointer]};
-  assign {word_pass, word_index} = tags[read_pointer];
+  always_ff @(posedge spare_clk) begin
+    spare_high <= capture_data;
+    spare_tag <= {capture_pass, capture_index};
+  end
+
+  // The low half of the head always comes from the spare's low half: a push
+  // completes the word assembled there, and the spare moving up is whole.
+  always_ff @(posedge head_clk) begin
+    word_data[127:0] <= spare_low;
+    if (full) begin
+      word_data[255:128] <= spare_high;
+      {word_pass, word_index} <= spare_tag;
+    end else begin
+      word_data[255:128] <= capture_data;
+      {word_pass, word_index} <= {capture_pass, capture_index};
+    end
+  end
 
 endmodule

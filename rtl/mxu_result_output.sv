@@ -1,14 +1,16 @@
 // Result output stage at the east edge.
-// A two-entry buffer with write and read pointers; res_* come from the entry
-// under the read pointer. It takes a word from the last merge stage only when
-// it is sure to have room in the next cycle, so res_ready reaches only the
-// pointer and the count of this stage.
+// A head register drives res_* straight from flops, and a spare entry takes
+// a word that arrives while the head is held. It takes a word from the last
+// merge stage only when it is sure to have room in the next cycle. res_ready
+// arrives late, so it reaches only the count and the head's clock gate; the
+// head's data select follows the held count and the merge side alone.
 module mxu_result_output
   import mxu_pkg::*;
 (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                stay_on,
+  input  logic                scan_en,
   // last merge stage
   input  logic                west_valid,
   input  logic                west_filling,
@@ -30,36 +32,36 @@ module mxu_result_output
 
   localparam int ENTRY_BITS = RES_BITS + 8;
 
-  logic [ENTRY_BITS-1:0] entry [2];
   logic [ENTRY_BITS-1:0] incoming;
+  logic [ENTRY_BITS-1:0] spare;
   logic [ENTRY_BITS-1:0] head;
-  logic                  write_pointer;
-  logic                  read_pointer;
+  logic [ENTRY_BITS-1:0] head_next;
   logic [1:0]            held;
   logic [1:0]            held_next;
   logic                  capture;
   logic                  sent;
   logic                  west_next;
+  logic                  clear;
+  logic                  head_load;
+  logic                  spare_clk;
+  logic                  head_clk;
 
   assign incoming = {west_pass, west_tile, west_index, west_data};
   assign capture = west_take && west_valid;
-  assign sent = (held != 2'd0) && res_ready;
+  assign sent = res_valid && res_ready;
   assign west_next = (west_valid && !west_take) || west_filling;
+  assign clear = !rst_n || !stay_on;
 
   // words held after this cycle, counting a take in progress as a word
   assign held_next = held + 2'(west_take) - 2'(sent);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !stay_on) begin
+    if (clear) begin
       west_take <= 1'b0;
       word_sent <= 1'b0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
     end else begin
       west_take <= west_next && (held_next < 2'd2);
       word_sent <= sent;
-      write_pointer <= write_pointer ^ capture;
-      read_pointer <= read_pointer ^ sent;
     end
   end
 
@@ -67,31 +69,57 @@ module mxu_result_output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 2'd0;
+      res_valid <= 1'b0;
     end else if (!stay_on) begin
       held <= 2'd0;
+      res_valid <= 1'b0;
     end else begin
       held <= held + 2'(capture) - 2'(sent);
+      res_valid <= (held + 2'(capture) - 2'(sent)) != 2'd0;
     end
   end
 
-  // Entries load from the merge side alone, so res_ready, which arrives
-  // late, steers only the pointer and the count.
-  always_ff @(posedge clk) begin
-    if (capture && !write_pointer) begin
-      entry[0] <= incoming;
+  // A take always finds the stage with at most one word, so the spare loads
+  // on every take into a held head; with a send in the same cycle the word
+  // goes to the head as well and the spare is left unused.
+  mxu_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (capture && held != 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= incoming;
+  end
+
+  // The head reads as zero while no word is held, and after a reset or a
+  // power-down.
+  assign head_load = clear || sent || (capture && held == 2'd0);
+
+  always_comb begin
+    if (clear) begin
+      head_next = '0;
+    end else if (held == 2'd2) begin
+      head_next = spare;
+    end else if (capture) begin
+      head_next = incoming;
+    end else begin
+      head_next = '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture && write_pointer) begin
-      entry[1] <= incoming;
-    end
+  mxu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= head_next;
   end
 
-  // the payload reads as zero while no word is held
-  assign head = (held != 2'd0) ? entry[read_pointer] : '0;
-
-  assign res_valid = (held != 2'd0);
   assign {res_pass, res_tile, res_index, res_data} = head;
 
 endmodule
