@@ -32,9 +32,9 @@ repeated here.
    * - one pass of a tile
      - 512 cycles
    * - cluster outline
-     - 700 x 300 um
+     - 700 x 400 um
    * - tile outline
-     - 148 x 120 um, 54% utilization
+     - 148 x 140 um, 54% utilization
    * - SRAM
      - 4 x ``fakeram_256x128`` per tile, 32 in the cluster
 
@@ -538,11 +538,16 @@ least three cycles before that pass's first read.
 Result buffer
 ~~~~~~~~~~~~~
 
-The result buffer has two entries. A word is assembled in place in the tail
-entry: the four results of an even repeat go into its low half, and those of
-the following odd repeat into its high half with the tags, which pushes the
-word. The head entry drives the tile's ``res_*`` outputs, and ``res_full`` is
-high while both entries hold a word.
+The result buffer holds two words, in a head register and a spare entry. A
+word is assembled in the spare entry: the four results of an even repeat go
+into its low half, and those of the following odd repeat, with the tags,
+push the word. The push writes the word into the head register when the head
+is free or popped in the same cycle, and into the spare's high half
+otherwise. A pop of a full buffer moves the spare into the head. The head
+register drives the tile's ``res_*`` outputs straight from its flops, and
+``res_valid`` and ``res_full`` are registers too. ``res_pop`` reaches only the
+count, these two flags and the head's clock gate, and the head's data select
+follows ``res_full`` alone, because a full buffer takes no push.
 
 Two entries are enough, because the tile never writes a half word into a
 full buffer. After the push that fills the buffer, the next low half comes 16
@@ -584,7 +589,8 @@ Top units
        ``res_*``, and a spare register takes a word that arrives while the
        head waits for ``res_ready``. The stage takes a word from the last
        merge stage only when it is sure of room in the next cycle, so
-       ``res_ready`` goes no further than this stage's registers.
+       ``res_ready`` goes no further than this stage's count and the head's
+       clock gate. The head reads as zero while no word is held.
    * - ``mxu_clamp``
      - One AND2 cell per tile output, each a kept instance. The enable comes
        from the sequencer through a buffer tree on VDD_AON.
@@ -757,14 +763,21 @@ Floorplan
 Tile
 ~~~~
 
-A tile holds four SRAMs of 16.72 x 84 um (5,618 um2) and about 4,000 um2 of
-logic after scan insertion and repair. At 54% utilization that needs
-9,618 / 0.54 = 17,800 um2, planned as 148 x 120 um (17,760 um2, 54.2%).
+A tile holds four SRAMs of 16.72 x 84 um (5,618 um2) and its logic. The plan
+estimated 4,000 um2 of logic after scan insertion and repair and sized the
+tile at 148 x 120 um. The routed tile of run tile_007 measured 5,438 um2 of
+standard cells (39,980 cells, with the clock tree, 4,618 hold buffers and the
+taps), 64.4% of its 17,164 um2 core together with the banks. At RTL freeze
+the outline was computed again from that figure. At 54% the core needs
+(5,438 + 5,618) / 0.54 = 20,470 um2. The width stays at 148 um, because it
+sets the cluster's columns and the monitor window, and the height grows to
+140 um. The core is then 145.8 x 137.7 um (20,090 um2), which puts the routed
+area of run tile_007 at 55.0% and its placed area at 52.5%.
 
 The four SRAMs stand upright in a row along the tile edge away from the spine,
 in two mirrored pairs whose pins face a shared channel. They take about 67 um
-of the 148 um width plus two pin channels, and 84 of the 120 um height. The
-datapath fills the 36 um band toward the spine and the area beside the
+of the 148 um width plus two pin channels, and 84 of the 140 um height. The
+datapath fills the 56 um band toward the spine and the area beside the
 macros. All signal pins are on the spine-facing edge. The window from about 8
 to 50 um along that edge, measured from the tile's west corner, has no pins,
 because in tiles 1 and 5 it faces the monitor. Every tile is the same hardened
@@ -773,10 +786,13 @@ block, so every tile keeps the window free. Tiles route signals on M1 to M6.
 Cluster
 ~~~~~~~
 
-The cluster is 700 x 300 um. Its width is 14 bump columns, an even count, so
-the supply pattern continues across the seam into the neighbouring cluster.
-An odd count (13 columns at 650 um) would put two equal bumps side by side at
-every seam.
+The cluster is 700 x 400 um (1.75:1). Its width is 14 bump columns, an even
+count, so the supply pattern continues across the seam into the neighbouring
+cluster. An odd count (13 columns at 650 um) would put two equal bumps side
+by side at every seam. The height is the two 140 um tile rows and the 60 um
+spine, rounded up to eight bump rows so that the spine's centre line lies on
+a bump row, which the monitor needs. The 30 um left at the north and south
+edges carries the mesh, and the south margin the wires from the south pins.
 
 .. list-table::
    :header-rows: 1
@@ -786,16 +802,16 @@ every seam.
      - y (um)
    * - tiles 0 to 3 (south row)
      - 36, 196, 356, 516
-     - 0 to 120
+     - 30 to 170
    * - spine
      - 0 to 700
-     - 120 to 180
+     - 170 to 230
    * - tiles 4 to 7 (north row, mirrored about x)
      - 36, 196, 356, 516
-     - 180 to 300
+     - 230 to 370
    * - monitor keep-out, 30 x 30 um
      - 210 to 240
-     - 135 to 165
+     - 185 to 215
 
 Four 148 um tiles with three 12 um channels take 628 um, which leaves end
 margins of 36 um. The monitor sits at x = 225 um, on a bump column and 8 um
@@ -813,8 +829,7 @@ The activation and weight streams enter at the west end of the spine and the
 results leave at its east end. The AHB-Lite port, the rail handshake, the
 clocks, the resets and the test pins enter at the south edge and reach the
 spine through the centre channel between tiles 1 and 2 (x = 344 to 356 um).
-The top routes signals on M1 to M7. The outline is computed again from
-measured area at RTL freeze with the same rules.
+The top routes signals on M1 to M7.
 
 Power
 -----
@@ -823,12 +838,12 @@ Bumps
 ~~~~~
 
 Bumps are on a 50 um pitch at x = 25, 75, ... 675 um (14 columns) and
-y = 0, 50, ... 300 um (7 rows). The rows at y = 0 and y = 300 are on the
+y = 0, 50, ... 400 um (9 rows). The rows at y = 0 and y = 400 are on the
 outline and shared with the clusters to the south and north. The bump at
 column i (x = 25 + 50i) and row j (y = 50j) carries the row's supply when
-i + j is even and VSS when it is odd, so every supply bump has ground bumps on
-all four sides. The row's supply is VDD_AON in the spine row (y = 150) and
-VDD_TILE in every other row. The bump at (225, 150) falls on a VSS site and
+i + j is odd and VSS when it is even, so every supply bump has ground bumps on
+all four sides. The row's supply is VDD_AON in the spine row (y = 200) and
+VDD_TILE in every other row. The bump at (225, 200) falls on a VSS site and
 belongs to the monitor.
 
 .. list-table::
@@ -837,11 +852,11 @@ belongs to the monitor.
    * - net
      - bumps (shared rows counted as half)
    * - VDD_TILE
-     - 35
+     - 49
    * - VDD_AON
      - 7
    * - VSS
-     - 41, and the monitor's
+     - 55, and the monitor's
 
 M8 and M9 carry a mesh of the three nets under the bumps, split between the
 tile regions and the spine. Inside a tile the grid runs from the M1 rails to
@@ -860,9 +875,9 @@ forward and transposed passes. Each SRAM counts 5 mW (the macro's Liberty
 gives about 2.5 mW at 900 MHz and the limits add the rest), which is 160 mW
 for 32 macros. The logic adds about 90 mW (estimate, 222,000 cells), for about
 250 mW in all, of which about 240 mW is on VDD_TILE. At 1.25 times that and
-0.7 V, each VDD_TILE bump carries about 12 mA, and the M8 and M9 straps are
-sized for it. That is about 1.2 W/mm2 over the cluster and 1.7 W/mm2 over the
-tiles (estimates). A single
+0.7 V, each of the 49 VDD_TILE bumps carries about 9 mA, and the M8 and M9
+straps are sized for 12 mA. That is about 0.9 W/mm2 over the cluster and
+1.4 W/mm2 over the tiles (estimates). A single
 feed point per bump gives too much drop at this density, so the IR analysis
 spreads each bump's current over feed points across its pad footprint on the
 straps below it.
