@@ -13,6 +13,7 @@ set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 # A synchronizer's first stage may not end a chain, or the crossing check
 # sees the scan path as a second load. mxu_sync names it first_stage.
 set first_stage_pattern {*first_stage*}
+set fab_end_pattern {*response_error*}
 
 proc is_buffer {inst} {
     return [regexp {^BUFx} [[$inst getMaster] getName]]
@@ -122,6 +123,17 @@ foreach clock {clk_core clk_fab} {
         set last [lindex $order end]
         if {![string match $first_stage_pattern [$last getName]]} break
         set order [linsert [lrange $order 0 end-1] 0 $last]
+    }
+
+    # The fabric chain ends on the slave's response_error register, which
+    # the fabric reset sets, so scan_out[9] is known after a reset. Its last
+    # flop was command data before, which has no reset.
+    if {$clock eq "clk_fab"} {
+        set index [lsearch -glob [lmap inst $order {$inst getName}] $fab_end_pattern]
+        if {$index < 0} {
+            error "scan: no flop matching $fab_end_pattern on clk_fab"
+        }
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
     dict set chains $clock $order
 }

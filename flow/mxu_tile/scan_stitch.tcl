@@ -11,6 +11,7 @@ set chain_count 4
 # A synchronizer's first stage may not end a chain, or the crossing check
 # sees the scan path as a second source. mxu_sync names it first_stage.
 set first_stage_pattern {*first_stage*}
+set port_buffer_master BUFx4_ASAP7_75t_L
 
 proc is_buffer {inst} {
     return [regexp {^BUFx} [[$inst getMaster] getName]]
@@ -154,18 +155,36 @@ foreach order $chains {
         }
     }
 
-    # The port end was tied low in the netlist, and its tie cell goes.
+    # The port end was tied low in the netlist, and its tie cell goes. A
+    # port without a buffer of its own gets one here, because the last
+    # flop's net also feeds logic and the port must not load it directly.
     set end [chain_end_pin $block scan_out\[$chain\]]
     set old [$end getNet]
-    $end disconnect
-    $end connect $previous
-    foreach iterm [$old getITerms] {
-        if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]] && [llength [$old getITerms]] == 1} {
-            odb::dbInst_destroy [$iterm getInst]
+    if {[string match *dbBTerm $end]} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] scan_out_${chain}_buffer]
+        set box [[lindex [$end getBPins] 0] getBBox]
+        $buffer setLocation [$box xMin] [expr {[$box yMin] - round(2.0 * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        foreach iterm [$old getITerms] {
+            $iterm disconnect
+            if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
         }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-        odb::dbNet_destroy $old
+        [$buffer findITerm Y] connect $old
+        [$buffer findITerm A] connect $previous
+        puts "scan: scan_out\[$chain\] had no port buffer, [$buffer getName] added"
+    } else {
+        $end disconnect
+        $end connect $previous
+        foreach iterm [$old getITerms] {
+            if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]] && [llength [$old getITerms]] == 1} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
     }
 
     set crossings 0
