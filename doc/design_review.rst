@@ -4,7 +4,7 @@ Mondulkiro-MXU design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each fault below was shown with a concrete failing
 case, and the plan was fixed before the RTL started (R1 to R9). Later changes
-that touched the architecture got the same review (L1 to L6 and A1).
+that touched the architecture got the same review (L1 to L6, A1 and A2).
 
 Severity is high where results are wrong, data is lost or a mode cannot work,
 and medium where a target is missed. A run named ``test=...`` is a run of the
@@ -283,3 +283,23 @@ Outline change
        longer hop is within one cycle on paper.
      - Outline and pin window: open, floorplan check in CI. The hop's timing
        in the placed top: open, timing of the placed top.
+   * - A2
+     - At RTL freeze the tile grows from 148 x 120 um to 148 x 140 um and the
+       cluster from 700 x 300 um to 700 x 400 um, because the routed tile
+       (run tile_007) filled 64.4% of its core against 54%.
+     - Core of the new tile 20,090 um2: the routed area of run tile_007
+       gives 55.0%, its placed area 52.5%. Tiles at y = 30 to 170 and 230
+       to 370 um keep the 60 um spine, 15 um each side of the monitor, which
+       moves to (225, 200) on the new middle bump row. Nine bump rows: 49
+       VDD_TILE, 7 VDD_AON and 55 VSS bumps; the spine row's supply sites
+       move to the odd columns, so the mesh's VDD_AON pieces move with them
+       and the monitor's bump is a VSS site. The banks keep their place on
+       the tile edge away from the spine, and the datapath band grows from
+       36 to 56 um. Pin edges, the pin window, channels and the broadcast's
+       hops are unchanged, since the tile width is.
+     - none found
+     - Outline, rows, pin window, mesh and bump map change together in the
+       floorplan, grid and bump scripts.
+     - Floorplan check in CI (outline, utilization within 3 points of 54%)
+       and on the placed top (outline, channels, spine, keep-out, pins);
+       bump feed points written from the placed top.

@@ -1,7 +1,7 @@
 Mondulkiro-MXU integration notes
 ================================
 
-Mondulkiro-MXU (``mxu_cluster``) is a hard block of 700 x 300 um with eight
+Mondulkiro-MXU (``mxu_cluster``) is a hard block of 700 x 400 um with eight
 INT8 GEMM tiles, 32 SRAM macros and the logic around them. The chip places it
 1,024 times. The tiles are on the switched rail VDD_TILE, and everything else
 in the cluster, including the clamps on every tile output and the rail
@@ -146,7 +146,7 @@ and is fixed in the LEF abstract.
 Outline and bumps
 -----------------
 
-Clusters abut on a 700 x 300 um step. The outline is 14 bump columns wide,
+Clusters abut on a 700 x 400 um step. The outline is 14 bump columns wide,
 an even count, so the cluster's bump pattern continues into its neighbour
 and clusters repeat on the chip's bump map without a seam. The bump rows on
 the north and south outlines are shared with the clusters above and below.
@@ -157,7 +157,7 @@ directly under the bumps, and each bump connects straight down to it.
 Monitor keep-out
 ----------------
 
-A 30 x 30 um keep-out in the spine, centred at (225, 150) um, is left for the
+A 30 x 30 um keep-out in the spine, centred at (225, 200) um, is left for the
 chip's process and thermal monitor. The cluster places no cell there and
 routes nothing below M8 across it. The bump above it is the monitor's and
 not one of the cluster's VSS bumps. The chip places the monitor inside the

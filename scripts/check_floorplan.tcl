@@ -104,9 +104,9 @@ proc tiles_in_order {} {
     return [lmap entry [lsort -integer -index 0 $tiles] {lindex $entry 1}]
 }
 
-# Monitor keep-out of the cluster: 30 x 30 um on the bump at (225, 150)
-set monitor [list [expr {round(210 * $dbu)}] [expr {round(135 * $dbu)}] \
-    [expr {round(240 * $dbu)}] [expr {round(165 * $dbu)}]]
+# Monitor keep-out of the cluster: 30 x 30 um on the bump at (225, 200)
+set monitor [list [expr {round(210 * $dbu)}] [expr {round(185 * $dbu)}] \
+    [expr {round(240 * $dbu)}] [expr {round(215 * $dbu)}]]
 
 # ---------------------------------------------------------------------------
 # Outline and utilization
@@ -115,11 +115,11 @@ check outline {
     set width [um [$die dx]]
     set height [um [$die dy]]
     if {$level eq "mxu_cluster"} {
-        set ok [expr {abs($width - 700.0) < 0.01 && abs($height - 300.0) < 0.01}]
-        verdict outline $ok [format "die %.2f x %.2f um (700 x 300)" $width $height]
+        set ok [expr {abs($width - 700.0) < 0.01 && abs($height - 400.0) < 0.01}]
+        verdict outline $ok [format "die %.2f x %.2f um (700 x 400)" $width $height]
     } else {
-        set ok [expr {abs($width - 148.0) <= 2.0 && abs($height - 120.0) <= 2.0}]
-        verdict outline $ok [format "die %.2f x %.2f um (about 148 x 120)" $width $height]
+        set ok [expr {abs($width - 148.0) <= 2.0 && abs($height - 140.0) <= 2.0}]
+        verdict outline $ok [format "die %.2f x %.2f um (about 148 x 140)" $width $height]
     }
 }
 
@@ -163,7 +163,7 @@ if {$level eq "mxu_cluster"} {
                 set found 1
             }
         }
-        verdict keepout_blockage $found "hard placement blockage over (210, 135) to (240, 165)"
+        verdict keepout_blockage $found "hard placement blockage over (210, 185) to (240, 215)"
     }
 
     check keepout_layers {

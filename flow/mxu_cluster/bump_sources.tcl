@@ -32,7 +32,7 @@ foreach name {VDD_AON VDD_TILE VSS} {
 }
 
 # Bumps at x = 25 + 50i, y = 50j; a supply where i + j is odd, VDD_AON in
-# the spine row, and the monitor's own bump at (225, 150)
+# the spine row, and the monitor's own bump at (225, 200)
 set bumps 0
 for {set j 0} {50.0 * $j <= $height} {incr j} {
     for {set i 0} {25.0 + 50.0 * $i < $width} {incr i} {

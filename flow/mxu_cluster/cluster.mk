@@ -1,7 +1,7 @@
 # mxu_cluster top level through ORFS
 
 CLUSTER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-CLUSTER_WORK := $(CLUSTER_ROOT)/build/orfs/mxu_cluster
+CLUSTER_WORK ?= $(CLUSTER_ROOT)/build/orfs/mxu_cluster
 CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/mxu_cluster/base
 CLUSTER_CHECKS := $(CLUSTER_ROOT)/build/flow_cluster
 

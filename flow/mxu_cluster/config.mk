@@ -77,13 +77,14 @@ export SYNTH_CANONICALIZE_TCL = $(MXU_CLUSTER_FLOW)/synth_keep.tcl
 export POST_SYNTH_TCL = $(MXU_CLUSTER_FLOW)/clamps.tcl
 
 # Floorplan
-# 700 x 300 um: 14 bump columns of 50 um, so that the bump pattern repeats
-# from one cluster to the next, and six bump rows. The core leaves 1.08 um
+# 700 x 400 um: 14 bump columns of 50 um, so that the bump pattern repeats
+# from one cluster to the next, and eight bump rows, for two rows of
+# 148 x 140 um tiles beside a 60 um spine. The core leaves 1.08 um
 # (four rows) free along the south edge, where the pins on M5 would cut the
 # lowest rails off the M5 straps. Tiles, keep-out and pins are placed by
 # floorplan.tcl, the grid by pdn.tcl.
-export DIE_AREA = 0 0 700 300
-export CORE_AREA = 0 1.08 700 300
+export DIE_AREA = 0 0 700 400
+export CORE_AREA = 0 1.08 700 400
 export FOOTPRINT_TCL = $(MXU_CLUSTER_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16

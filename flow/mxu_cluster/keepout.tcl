@@ -8,7 +8,7 @@ set die [$block getDieArea]
 # The process and thermal monitor sits under its own bump. A third of the
 # 700 um width is 233 um, and the nearest bump column is x = 225 um
 # (columns at 25 + 50k). It is centred on the spine's centre line, the bump
-# row at y = 150 um.
+# row at y = 200 um.
 set size 30.0
 set centre_x [expr {25.0 + 50.0 * round(([$die dx] / double($dbu) / 3.0 - 25.0) / 50.0)}]
 set centre_y [expr {[$die dy] / double($dbu) / 2.0}]

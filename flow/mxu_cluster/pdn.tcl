@@ -29,11 +29,11 @@ set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_TI
 
 # Bump map
 # Bumps at a 50 um pitch: columns at x = 25 + 50i (i = 0 to 13) and rows at
-# y = 50j (j = 0 to 6, the rows on the outline shared with the neighbours).
+# y = 50j (j = 0 to 8, the rows on the outline shared with the neighbours).
 # A bump is a supply where i + j is odd and VSS where it is even, so every
 # supply bump has VSS on its four sides, and the pattern repeats across the
-# cluster's 14 columns and 6 row pitches. The supply is VDD_AON in the spine
-# row (j = 3) and VDD_TILE in the rows over the tiles. (225, 150) is the
+# cluster's 14 columns and 8 row pitches. The supply is VDD_AON in the spine
+# row (j = 4) and VDD_TILE in the other rows. (225, 200) is the
 # monitor's own bump.
 #
 # M8/M9 mesh
@@ -93,8 +93,8 @@ for {set k 0} {2.5 + $k * $strap_pitch < $die_height} {incr k} {
     mesh_strap $mesh($name) M8 0 [expr {$y - $half}] $die_width [expr {$y + $half}]
 }
 
-# M9 supply straps under the pad of a VDD_AON bump (spine row, columns
-# i = 0, 2, ... except the monitor's) change net where the M8 supply rows
+# M9 supply straps under the pad of a VDD_AON bump (spine row, every other
+# column, except the monitor's) change net where the M8 supply rows
 # do, halfway between the last row of one net and the first of the next,
 # with 2 um between the pieces. Every other supply strap carries VDD_TILE
 # over the whole height, so the north and south halves of VDD_TILE are one
@@ -115,8 +115,10 @@ foreach row $supply_rows {
 }
 lappend pieces [list $piece_start $die_height $piece_net]
 
+# The spine row's supply bumps are where i + j is odd for its row j.
+set spine_row [expr {round($die_height / 2.0 / 50.0)}]
 set aon_columns {}
-for {set i 0} {25.0 + 50.0 * $i < $die_width} {incr i 2} {
+for {set i [expr {($spine_row + 1) % 2}]} {25.0 + 50.0 * $i < $die_width} {incr i 2} {
     set column [expr {25.0 + 50.0 * $i}]
     if {$column != 225.0} {lappend aon_columns $column}
 }

@@ -26,8 +26,9 @@ foreach inst [$block getInsts] {
         set spine_top [expr {min($spine_top, [$box yMin])}]
     }
 }
-set monitor_bottom [expr {round(135 * $dbu)}]
-set monitor_top [expr {round(165 * $dbu)}]
+set middle [expr {[[$block getDieArea] yMax] / 2}]
+set monitor_bottom [expr {$middle - round(15 * $dbu)}]
+set monitor_top [expr {$middle + round(15 * $dbu)}]
 set cut [expr {round(225 * $dbu)}]
 
 # Nets whose guides cross x = 225 um in each strip beside the monitor

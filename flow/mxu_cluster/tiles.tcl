@@ -37,11 +37,15 @@ if {$margin < 20.0} {
 }
 
 # Rows
-# The south row stands on the core's south edge and the north row hangs
-# from its north edge, so the spine between them is about 300 - 2 x 120 =
-# 60 um high for a 120 um tile (58.9 um once the core leaves room for the
-# south pins): about 15 um on each side of the monitor.
-set rows [list [list R0 $core_bottom] [list MX [expr {$core_top - $height}]]]
+# The rows face a 60 um spine centred on the die's middle bump row, which
+# leaves about 15 um on each side of the monitor. The margins north and
+# south of the rows carry only the mesh and the south pins' wires.
+set spine 60.0
+set middle [expr {[[$block getDieArea] yMax] / double($dbu) / 2.0}]
+set rows [list [list R0 [expr {$middle - $spine / 2.0 - $height}]] [list MX [expr {$middle + $spine / 2.0}]]]
+if {[lindex $rows 0 1] < $core_bottom || [lindex $rows 1 1] + $height > $core_top} {
+    error [format "tiles: two %.3f um rows and the spine do not fit the core" $height]
+}
 
 # place_macro puts the pins on their tracks and may move a tile by part of
 # a track pitch. A tile that lands more than 12 um from its west neighbour

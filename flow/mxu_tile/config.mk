@@ -67,10 +67,12 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # Floorplan
-# 148 x 120 um, the tile outline in the cluster. The core keeps 1.08 um
+# 148 x 140 um, the tile outline in the cluster, sized for 54% from the
+# measured area (5,438 um2 of cells on the routed tile of 148 x 120 um and
+# 5,618 um2 of banks, over 20,090 um2 of core). The core keeps 1.08 um
 # (four rows, 20 sites) free at every edge for the pins and the grid's ends.
-export DIE_AREA = 0 0 148 120
-export CORE_AREA = 1.08 1.08 146.88 118.8
+export DIE_AREA = 0 0 148 140
+export CORE_AREA = 1.08 1.08 146.88 138.78
 export FOOTPRINT_TCL = $(MXU_TILE_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(MXU_TILE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.16

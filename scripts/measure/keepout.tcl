@@ -9,8 +9,8 @@ read_db $odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# 30 x 30 um on the monitor's bump at (225, 150)
-set box [list [expr {210 * $dbu}] [expr {135 * $dbu}] [expr {240 * $dbu}] [expr {165 * $dbu}]]
+# 30 x 30 um on the monitor's bump at (225, 200)
+set box [list [expr {210 * $dbu}] [expr {185 * $dbu}] [expr {240 * $dbu}] [expr {215 * $dbu}]]
 set top_level [[[ord::get_db_tech] findLayer M8] getRoutingLevel]
 
 proc inside {rect} {
@@ -71,7 +71,7 @@ foreach net [$block getNets] {
 
 set found [expr {[llength $cells] + [llength $wires] + [llength $straps]}]
 set verdict [expr {$found == 0 ? "PASS" : "FAIL"}]
-puts [format "%s measure_keepout: %d cells, %d signal nets, %d supply shapes below M8 in (210, 135) to (240, 165) um" \
+puts [format "%s measure_keepout: %d cells, %d signal nets, %d supply shapes below M8 in (210, 185) to (240, 215) um" \
     $verdict [llength $cells] [llength [lsort -unique $wires]] [llength $straps]]
 foreach item [lrange [concat $cells [lsort -unique $wires] $straps] 0 9] {
     puts "  $item"
