@@ -13,6 +13,7 @@ help:
 	@echo "make cluster-place    top flow through placement on the tile's views"
 	@echo "make verify           own netlist simulations, flat timing, measures and combined IR (flow/verify.mk)"
 	@echo "make picture          layout picture of the placed top for the README"
+	@echo "make signoff          both levels to GDS, the tile's views, the sign-off command at both levels, make verify"
 
 ci:
 	scripts/ci.sh
@@ -23,6 +24,19 @@ model-test:
 cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
+# Both levels from their sources to GDS, then the sign-off command at each
+# level and the own checks. It takes hours and runs outside CI. Every step
+# runs, and any failure fails the target.
+signoff:
+	$(MAKE) tile-final
+	$(MAKE) tile-abstract
+	$(MAKE) cluster-final
+	@failed=0; \
+	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/mxu_tile || failed=1; \
+	signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_CORES) --out build/signoff/mxu_cluster || failed=1; \
+	$(MAKE) -k verify || failed=1; \
+	exit $$failed
+
 picture:
 	IMG_ODB=build/orfs/mxu_cluster/results/asap7/mxu_cluster/base/3_place.odb IMG_OUT=doc/images/cluster_placed.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/images/layout_picture.tcl
@@ -31,4 +45,4 @@ picture:
 -include flow/mxu_cluster/cluster.mk
 -include flow/verify.mk
 
-.PHONY: help ci model-test cases picture
+.PHONY: help ci model-test cases picture signoff

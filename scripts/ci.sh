@@ -4,8 +4,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/ci
-# function checks; coverage joins at RTL freeze
-CI_FUNCTION=${CI_FUNCTION:-lock,design,bench,mutants}
+# function checks, coverage included since RTL freeze
+CI_FUNCTION=${CI_FUNCTION:-lock,design,bench,mutants,coverage}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -30,7 +30,7 @@ step() {
 # Reference model
 step model python3 -m pytest -q model
 
-# Function: lock, design and bench (mutants once the bench passes) at both levels
+# Function: lock, design, bench, mutants and coverage at both levels
 step function_tile signoff run signoff/mxu_tile.toml --only "$CI_FUNCTION" --out "$out/signoff/mxu_tile"
 step function_cluster signoff run signoff/mxu_cluster.toml --only "$CI_FUNCTION" --out "$out/signoff/mxu_cluster"
 
