@@ -66,6 +66,9 @@ module mxu_act_broadcast
   logic                    accept_counted;
   logic [COUNT_BITS-1:0]   accepted;
   logic [COUNT_BITS-1:0]   accepted_next;
+  logic                    accepted_none;
+  logic                    accepted_last;
+  logic                    accepted_after;
   logic                    restart;
 
   // west input register
@@ -98,7 +101,7 @@ module mxu_act_broadcast
 
   // Run enabled again while a pass is still being finished: that pass goes
   // on, and nothing restarts or is discarded.
-  assign restart = run_start && (accepted == '0);
+  assign restart = run_start && accepted_none;
 
   // beat count and framing
   assign send = in_valid && (!discarding || in_first);
@@ -183,6 +186,12 @@ module mxu_act_broadcast
   // input register has been seen.
   assign accept_counted = accept && !(discarding && !(in_valid && in_first) && !act_first);
   assign accepted_next = accepted + COUNT_BITS'(accept_counted);
+  assign accepted_none = (accepted == '0);
+  assign accepted_last = (accepted == '1);
+
+  // accepted_next != 0, with the late act_valid and act_first only in the
+  // last select rather than ahead of the incrementer (cluster_003: -28 ps)
+  assign accepted_after = accept_counted ? !accepted_last : !accepted_none;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !tiles_on || restart) begin
@@ -198,7 +207,7 @@ module mxu_act_broadcast
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= stay_on && (run_enable || accepted_next != '0) && (credit_next > CREDIT_BITS'(ready));
+      ready <= stay_on && (run_enable || accepted_after) && (credit_next > CREDIT_BITS'(ready));
     end
   end
 
