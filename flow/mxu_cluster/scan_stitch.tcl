@@ -13,6 +13,7 @@ set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 # A synchronizer's first stage may not end a chain, or the crossing check
 # sees the scan path as a second load. mxu_sync names it first_stage.
 set first_stage_pattern {*first_stage*}
+set port_buffer_master BUFx4_ASAP7_75t_L
 set fab_end_pattern {*response_error*}
 
 proc is_buffer {inst} {
@@ -42,6 +43,36 @@ proc chain_start_net {block port} {
         }
         set net $next
     }
+}
+
+# A port without a buffer of its own gets one beside its pin, inside the
+# core, so that the chain's first or last flop never loads the port net.
+proc port_buffer {block port master} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set margin [expr {round(2.0 * $dbu)}]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {max([$core xMin] + $margin, min([$box xMin], [$core xMax] - $margin))}]
+    set y [expr {max([$core yMin] + $margin, min([$box yMin], [$core yMax] - $margin))}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ _ ] {}} $port]_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "scan: $port had no port buffer, [$buffer getName] added"
+    return $buffer
+}
+
+# The net where a chain starts: behind the input port's buffers, or behind a
+# new one
+proc buffered_start_net {block port master} {
+    set net [chain_start_net $block $port]
+    if {$net ne [[$block findBTerm $port] getNet]} {
+        return $net
+    }
+    set buffer [port_buffer $block $port $master]
+    [$buffer findITerm A] connect $net
+    set buffered [odb::dbNet_create $block [$buffer getName]_out]
+    [$buffer findITerm Y] connect $buffered
+    return $buffered
 }
 
 # The pin at the far end of an output port's buffers: a buffer input, or
@@ -145,7 +176,7 @@ foreach chain {8 9} clock {clk_core clk_fab} {
     if {![llength $order]} {
         error "scan: no scan flops on $clock for chain $chain"
     }
-    set previous [chain_start_net $block scan_in\[$chain\]]
+    set previous [buffered_start_net $block scan_in\[$chain\] $port_buffer_master]
     foreach inst $order {
         [$inst findITerm SI] connect $previous
         set output [$inst findITerm QN]
@@ -159,15 +190,27 @@ foreach chain {8 9} clock {clk_core clk_fab} {
     # The port end was tied low in the netlist; its tie cell goes.
     set end [chain_end_pin $block scan_out\[$chain\]]
     set old [$end getNet]
-    $end disconnect
-    $end connect $previous
-    foreach iterm [$old getITerms] {
-        if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]] && [llength [$old getITerms]] == 1} {
-            odb::dbInst_destroy [$iterm getInst]
+    if {[string match *dbBTerm $end]} {
+        set buffer [port_buffer $block scan_out\[$chain\] $port_buffer_master]
+        foreach iterm [$old getITerms] {
+            $iterm disconnect
+            if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
         }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-        odb::dbNet_destroy $old
+        [$buffer findITerm Y] connect $old
+        [$buffer findITerm A] connect $previous
+    } else {
+        $end disconnect
+        $end connect $previous
+        foreach iterm [$old getITerms] {
+            if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]] && [llength [$old getITerms]] == 1} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
     }
 
     puts $report "chain $chain $clock length [llength $order]"

@@ -42,6 +42,36 @@ proc chain_start_net {block port} {
     }
 }
 
+# A port without a buffer of its own gets one beside its pin, inside the
+# core, so that the chain's first or last flop never loads the port net.
+proc port_buffer {block port master} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set margin [expr {round(2.0 * $dbu)}]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {max([$core xMin] + $margin, min([$box xMin], [$core xMax] - $margin))}]
+    set y [expr {max([$core yMin] + $margin, min([$box yMin], [$core yMax] - $margin))}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ _ ] {}} $port]_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "scan: $port had no port buffer, [$buffer getName] added"
+    return $buffer
+}
+
+# The net where a chain starts: behind the input port's buffers, or behind a
+# new one
+proc buffered_start_net {block port master} {
+    set net [chain_start_net $block $port]
+    if {$net ne [[$block findBTerm $port] getNet]} {
+        return $net
+    }
+    set buffer [port_buffer $block $port $master]
+    [$buffer findITerm A] connect $net
+    set buffered [odb::dbNet_create $block [$buffer getName]_out]
+    [$buffer findITerm Y] connect $buffered
+    return $buffered
+}
+
 # The pin at the far end of an output port's buffers, which the last
 # flop drives (a buffer input or the port itself)
 proc chain_end_pin {block port} {
@@ -144,7 +174,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set chain 0
 set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
 foreach order $chains {
-    set previous [chain_start_net $block scan_in\[$chain\]]
+    set previous [buffered_start_net $block scan_in\[$chain\] $port_buffer_master]
     foreach inst $order {
         [$inst findITerm SI] connect $previous
         set output [$inst findITerm QN]
@@ -156,15 +186,12 @@ foreach order $chains {
     }
 
     # The port end was tied low in the netlist, and its tie cell goes. A
-    # port without a buffer of its own gets one here, because the last
-    # flop's net also feeds logic and the port must not load it directly.
+    # port without a buffer gets one, because the last flop's net also
+    # feeds logic.
     set end [chain_end_pin $block scan_out\[$chain\]]
     set old [$end getNet]
     if {[string match *dbBTerm $end]} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] scan_out_${chain}_buffer]
-        set box [[lindex [$end getBPins] 0] getBBox]
-        $buffer setLocation [$box xMin] [expr {[$box yMin] - round(2.0 * $dbu)}]
-        $buffer setPlacementStatus PLACED
+        set buffer [port_buffer $block scan_out\[$chain\] $port_buffer_master]
         foreach iterm [$old getITerms] {
             $iterm disconnect
             if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
@@ -173,7 +200,6 @@ foreach order $chains {
         }
         [$buffer findITerm Y] connect $old
         [$buffer findITerm A] connect $previous
-        puts "scan: scan_out\[$chain\] had no port buffer, [$buffer getName] added"
     } else {
         $end disconnect
         $end connect $previous
