@@ -65,6 +65,7 @@ module mxu_act_broadcast
   logic [CREDIT_BITS-1:0]  credit_next;
   logic                    accept_counted;
   logic [COUNT_BITS-1:0]   accepted;
+  logic [COUNT_BITS-1:0]   accepted_plus;
   logic [COUNT_BITS-1:0]   accepted_next;
   logic                    accepted_none;
   logic                    accepted_last;
@@ -185,12 +186,14 @@ module mxu_act_broadcast
   // accepted now is discarded if discarding still holds once the beat in the
   // input register has been seen.
   assign accept_counted = accept && !(discarding && !(in_valid && in_first) && !act_first);
-  assign accepted_next = accepted + COUNT_BITS'(accept_counted);
+  assign accepted_plus = accepted + 1'b1;
+  assign accepted_next = accept_counted ? accepted_plus : accepted;
   assign accepted_none = (accepted == '0);
   assign accepted_last = (accepted == '1);
 
-  // accepted_next != 0, with the late act_valid and act_first only in the
-  // last select rather than ahead of the incrementer (cluster_003: -28 ps)
+  // The late act_valid and act_first only select between registered
+  // values, here and for ready, and never pass the incrementer
+  // (cluster_003: -28 ps after the tree, -136 ps placed at 700 x 400 um).
   assign accepted_after = accept_counted ? !accepted_last : !accepted_none;
 
   always_ff @(posedge clk) begin
