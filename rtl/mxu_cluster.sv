@@ -368,7 +368,6 @@ module mxu_cluster
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .stay_on      (stay_on),
-    .scan_en      (scan_en),
     .west_valid   (merge_valid[TILE_COLUMNS-1]),
     .west_filling (merge_filling[TILE_COLUMNS-1]),
     .west_pass    (merge_pass[TILE_COLUMNS-1]),

@@ -2,15 +2,17 @@
 // A head register drives res_* straight from flops, and a spare entry takes
 // a word that arrives while the head is held. It takes a word from the last
 // merge stage only when it is sure to have room in the next cycle. res_ready
-// arrives late, so it reaches only the count and the head's clock gate; the
-// head's data select follows the held count and the merge side alone.
+// reaches the count and the head's load enable; the head's data select
+// follows the held count and the merge side alone. The registers load
+// through enables rather than clock gates, because a gated branch here
+// clocked the head some 130 ps off the merge stages and their scan chain
+// neighbours, which hold repair could not close.
 module mxu_result_output
   import mxu_pkg::*;
 (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                stay_on,
-  input  logic                scan_en,
   // last merge stage
   input  logic                west_valid,
   input  logic                west_filling,
@@ -43,8 +45,6 @@ module mxu_result_output
   logic                  west_next;
   logic                  clear;
   logic                  head_load;
-  logic                  spare_clk;
-  logic                  head_clk;
 
   assign incoming = {west_pass, west_tile, west_index, west_data};
   assign capture = west_take && west_valid;
@@ -82,15 +82,10 @@ module mxu_result_output
   // A take always finds the stage with at most one word, so the spare loads
   // on every take into a held head; with a send in the same cycle the word
   // goes to the head as well and the spare is left unused.
-  mxu_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (capture && held != 2'd0),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare <= incoming;
+  always_ff @(posedge clk) begin
+    if (capture && held != 2'd0) begin
+      spare <= incoming;
+    end
   end
 
   // The head reads as zero while no word is held, and after a reset or a
@@ -109,15 +104,10 @@ module mxu_result_output
     end
   end
 
-  mxu_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head <= head_next;
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= head_next;
+    end
   end
 
   assign {res_pass, res_tile, res_index, res_data} = head;
