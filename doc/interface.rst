@@ -125,7 +125,10 @@ stream can deliver one every two.
 
 ``act_ready`` is high only when the tiles are on, run is enabled (register
 ``CTRL``) or a pass is still being finished, and the tiles' segment queues
-have room. After run is enabled, the cluster accepts beats and discards them
+have room. ``act_ready`` is a register that follows registered state alone.
+So while run is disabled, it is low in the cycle after each cycle in which
+it offered the last beat of a pass, whether or not that beat was taken, and
+in the cycle after the first beat of a pass was taken. After run is enabled, the cluster accepts beats and discards them
 until the first beat whose ``act_first`` is high. Each discarded beat
 increments the register ``DISCARDS``. Discarded beats take no room in the
 queues, so they can be accepted in every cycle.

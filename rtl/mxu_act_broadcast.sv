@@ -63,13 +63,10 @@ module mxu_act_broadcast
   logic                    run;
   logic [CREDIT_BITS-1:0]  credit;
   logic [CREDIT_BITS-1:0]  credit_next;
-  logic                    accept_counted;
   logic [COUNT_BITS-1:0]   accepted;
-  logic [COUNT_BITS-1:0]   accepted_plus;
-  logic [COUNT_BITS-1:0]   accepted_next;
   logic                    accepted_none;
   logic                    accepted_last;
-  logic                    accepted_after;
+  logic                    go_on;
   logic                    restart;
 
   // west input register
@@ -182,35 +179,26 @@ module mxu_act_broadcast
     end
   end
 
-  // Beats of the open pass accepted so far, one cycle ahead of count. A beat
-  // accepted now is discarded if discarding still holds once the beat in the
-  // input register has been seen.
-  assign accept_counted = accept && !(discarding && !(in_valid && in_first) && !act_first);
-  assign accepted_plus = accepted + 1'b1;
-  assign accepted_next = accept_counted ? accepted_plus : accepted;
+  // Beats of the open pass accepted before this cycle: those counted, and
+  // the one in the input register if it is sent
+  assign accepted = count + COUNT_BITS'(send);
   assign accepted_none = (accepted == '0);
   assign accepted_last = (accepted == '1);
 
-  // The late act_valid and act_first only select between registered
-  // values, here and for ready, and never pass the incrementer
-  // (cluster_003: -28 ps after the tree, -136 ps placed at 700 x 400 um).
-  assign accepted_after = accept_counted ? !accepted_last : !accepted_none;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !tiles_on || restart) begin
-      accepted <= '0;
-    end else begin
-      accepted <= accepted_next;
-    end
-  end
-
   // Clearing run-enable stops the stream at the next pass boundary, so no
   // pass is left half sent. ready drops at once with the core reset.
+  // act_valid and act_first arrive late and far from here, so ready follows
+  // registers alone. While run-enable is low it stays up inside a pass, and
+  // falls for one cycle after any cycle in which the pass's last beat could
+  // have been taken; a pass started in the cycle of the last ready waits one
+  // cycle more for the next.
+  assign go_on = !accepted_none && !(accepted_last && ready);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= stay_on && (run_enable || accepted_after) && (credit_next > CREDIT_BITS'(ready));
+      ready <= stay_on && (run_enable || go_on) && (credit_next > CREDIT_BITS'(ready));
     end
   end
 
