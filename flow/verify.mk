@@ -30,6 +30,13 @@ verify: verify-reset verify-scan verify-power-cycle verify-flat-timing verify-me
 verify-reset:
 	$(VERIFY_SIM) reset
 
+# A miswired chain must fail the run. This copy of the cluster netlist feeds
+# scan_in[9] past a flop of chain 9, and the run then ends in FAIL
+# verify_scan with about half of chain 9's bits wrong:
+#   perl -0pe 's/(u_core_sync\.first_stage\[12\]\$_DFF_P_ .*?\.SI\()[^)]*/${1}scan_in[9]/s' \
+#     build/verify/netlist/mxu_cluster.v > build/verify/netlist/mxu_cluster_bad.v
+#   make verify-scan VERIFY_TILE_NETLIST=build/verify/netlist/mxu_tile.v \
+#     VERIFY_CLUSTER_NETLIST=build/verify/netlist/mxu_cluster_bad.v
 verify-scan:
 	$(VERIFY_SIM) scan
 

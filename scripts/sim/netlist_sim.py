@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state netlist simulations of the cluster in Icarus: reset, scan and power cycle."""
+"""Netlist simulations of the cluster: reset, scan and power cycle."""
 
 import argparse
 import pathlib
@@ -38,9 +38,10 @@ def run(command, log, cwd=ROOT):
     return result.returncode, time.time() - start
 
 
-def cell_models(out):
-    path = out / "asap7_cells.v"
-    code, _ = run([sys.executable, str(SCRIPTS / "cell_models.py"), str(path)], out / "cells.log")
+def cell_models(out, two_state=False):
+    path = out / ("asap7_cells_two_state.v" if two_state else "asap7_cells.v")
+    command = [sys.executable, str(SCRIPTS / "cell_models.py"), str(path)] + (["--two-state"] if two_state else [])
+    code, _ = run(command, out / "cells.log")
     if code:
         print(f"FAIL cell models: see {out / 'cells.log'}")
         sys.exit(1)
@@ -61,6 +62,36 @@ def simulate(name, top, sources, out, plusargs=(), includes=()):
         return False
     # line buffering shows a long run's progress in its log
     code, run_seconds = run(["stdbuf", "-oL", "vvp", "-n", str(image), *plusargs], out / "sim.log")
+    lines = (out / "sim.log").read_text().splitlines()
+    verdicts = [line for line in lines if line.startswith(("PASS", "FAIL"))]
+    print("\n".join(verdicts[:40]))
+    print(f"{name}: compiled in {compile_seconds:.0f} s, simulated in {run_seconds:.0f} s, log {out / 'sim.log'}")
+    if code or not verdicts or any(line.startswith("FAIL") for line in verdicts):
+        if code or not verdicts:
+            print(f"FAIL {name}: the simulation ended without a verdict (exit {code})")
+        return False
+    return True
+
+
+def verilate(name, top, sources, out, plusargs=(), includes=(), threads=4):
+    """Two-state counterpart of simulate, for netlists too large for Icarus."""
+    build = out / "obj"
+    command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", top, "-Mdir", str(build),
+               "--timescale", "1ns/1ps", "--x-assign", "unique", "--x-initial", "unique", "-Wno-fatal"]
+    command += [f"-I{folder}" for folder in (BENCHES, *includes)] + [str(source) for source in sources]
+    code, compile_seconds = run(command, out / "compile.log")
+    binary = build / f"V{top}"
+    if code or not binary.is_file():
+        errors = [line for line in (out / "compile.log").read_text().splitlines() if line.startswith("%Error")]
+        print(f"FAIL {name}: compilation failed, see {out / 'compile.log'}")
+        print("\n".join(errors[:10]))
+        return False
+
+    # Every flop and latch starts from a random value, as at power-up, so a
+    # chain that works only from all zeros fails. The fixed seed makes runs
+    # repeatable.
+    code, run_seconds = run([str(binary), "+verilator+rand+reset+2", "+verilator+seed+11", *plusargs],
+                            out / "sim.log")
     lines = (out / "sim.log").read_text().splitlines()
     verdicts = [line for line in lines if line.startswith(("PASS", "FAIL"))]
     print("\n".join(verdicts[:40]))
@@ -99,7 +130,6 @@ def scan(args, out):
     if len(tile) != 4 or len(top) != 2:
         print(f"FAIL expected 4 tile chains and chains 8 and 9, found {sorted(tile)} and {sorted(top)}")
         return False
-    cells = cell_models(out)
     probes = out / "probes.svh"
     code, _ = run([sys.executable, str(SCRIPTS / "netlist_probes.py"), str(args.cluster_netlist),
                    str(args.tile_netlist), str(probes)], out / "probes.log")
@@ -113,12 +143,18 @@ def scan(args, out):
     plus += [f"+cluster_length{chain}={length}" for chain, length in enumerate(cluster)]
     good = True
     if "tile" in args.levels:
+        cells = cell_models(out)
         good &= simulate("scan_tile", "mxu_scan_tile_tb", [RAIL, BENCHES / "mxu_scan_tile_tb.sv", SRAM,
                                                            args.tile_netlist, cells], out / "tile", plus)
+
+    # Icarus did not finish the cluster's shift in over an hour, so the
+    # cluster runs in Verilator. Two states are enough to shift, and the
+    # tile run above keeps the four-state view of the same cells.
     if "cluster" in args.levels:
-        good &= simulate("scan_cluster", "mxu_scan_cluster_tb", [RAIL, BENCHES / "mxu_scan_cluster_tb.sv", SRAM,
+        cells = cell_models(out, two_state=True)
+        good &= verilate("scan_cluster", "mxu_scan_cluster_tb", [RAIL, BENCHES / "mxu_scan_cluster_tb.sv", SRAM,
                                                                  args.cluster_netlist, args.tile_netlist, cells],
-                         out / "cluster", plus, [out])
+                         out / "cluster", plus, [out], args.threads)
     return good
 
 
@@ -145,6 +181,7 @@ def main():
     parser.add_argument("--phases", type=int, default=3, help="clamps in mid-pass (power cycle)")
     parser.add_argument("--levels", nargs="+", choices=["tile", "cluster"], default=["tile", "cluster"],
                         help="levels whose chains are shifted (scan)")
+    parser.add_argument("--threads", type=int, default=4, help="Verilator build jobs (scan)")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "verify")
     args = parser.parse_args()
 

@@ -67,8 +67,7 @@ endtask
 // the chain held before it. Flops behind a clock gate whose functional
 // enable is low keep their bits, so a change is required only of the
 // chains in must_change, of each one or of them together. The unload stops
-// once that is shown, since a full one of the cluster takes most of an
-// hour in gate simulation.
+// once that is shown, to keep the four-state run of the tile short.
 task automatic capture_and_unload(input string name, input logic [CHAINS-1:0] must_change, input bit each);
   int required;
   bit shown;
