@@ -44,10 +44,10 @@ foreach tile [$block getInsts] {
     }
 }
 
-# The load of the port net through which a gate's clock passes
-proc root_load {port_net gate} {
+# The loads on a gate's clock path, from the port net down to the gate
+proc path_loads {port_net gate} {
     set net [[$gate findITerm CLK] getNet]
-    set load [$gate findITerm CLK]
+    set loads [list [$gate findITerm CLK]]
     while {$net ne $port_net} {
         set driver NULL
         foreach iterm [$net getITerms] {
@@ -61,9 +61,10 @@ proc root_load {port_net gate} {
                 set load $iterm
             }
         }
+        set loads [linsert $loads 0 $load]
         set net [$load getNet]
     }
-    return $load
+    return $loads
 }
 
 proc tile_offsets {gates internal} {
@@ -119,15 +120,38 @@ dict for {tile gate} $gates {
 }
 
 # Whole trees
-set gate_roots {}
+# The gates' paths and the registers' part from one net, the first from the
+# port that also feeds something off the gates' paths. The tree builder may
+# put a single root buffer on the port net, so the search goes down from
+# the port while the gates share one load and nothing else hangs there.
+set on_path {}
 dict for {tile gate} $gates {
-    set load [root_load $port_net $gate]
-    if {$load ni $gate_roots} {lappend gate_roots $load}
+    lappend on_path {*}[path_loads $port_net $gate]
 }
-set register_roots {}
-foreach iterm [$port_net getITerms] {
-    if {$iterm ni $gate_roots} {lappend register_roots $iterm}
+set split $port_net
+while 1 {
+    set gate_roots {}
+    set register_roots {}
+    foreach iterm [$split getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        if {$iterm in $on_path} {
+            lappend gate_roots $iterm
+        } else {
+            lappend register_roots $iterm
+        }
+    }
+    if {[llength $register_roots] || [llength $gate_roots] != 1} break
+    set next NULL
+    foreach iterm [[[lindex $gate_roots 0] getInst] getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {set next [$iterm getNet]}
+    }
+    if {$next eq "NULL"} break
+    set split $next
 }
+if {![llength $register_roots]} {
+    error "clock balance: the registers' tree does not part from the gates' below [$split getName]"
+}
+puts "clock balance: trees part at net [$split getName], [llength $gate_roots] toward the gates, [llength $register_roots] toward the registers"
 for {set round 0} {$round < 40} {incr round} {
     set offset [mean_offset $offsets]
     if {abs($offset) <= $step / 2.0} break

@@ -12,6 +12,10 @@ source $here/clock_balance.tcl
 
 source $::env(MXU_CLUSTER_SDC)
 estimate_parasitics -placement
+
+# The balanced tree before repair, for reading its paths
+write_db $::env(RESULTS_DIR)/4_0_cts_balanced.odb
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
