@@ -9,7 +9,7 @@
 # ahead of its gate until it is within half a buffer of the latest tile,
 # and then buffers go ahead of the root of whichever tree is early until
 # the tiles' mean meets the registers' mean within half a buffer, all at
-# the slow corner.
+# the slow corner. delay_ahead comes from clock_leaves.tcl, which runs first.
 
 set block [ord::get_db_block]
 set buffer_cell BUFx24_ASAP7_75t_L
@@ -80,27 +80,6 @@ proc tile_offsets {gates internal} {
 
 proc mean_offset {offsets} {
     return [expr {[tcl::mathop::+ {*}[dict values $offsets]] / [dict size $offsets]}]
-}
-
-proc delay_ahead {block cell iterms name} {
-    set first [lindex $iterms 0]
-    lassign [$first getAvgXY] found x y
-    set dbu [$block getDbUnitsPerMicron]
-    set pins {}
-    foreach iterm $iterms {
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-    insert_buffer -buffer_cell $cell -net [get_nets [[$first getNet] getName]] -load_pins $pins \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name $name -net_name ${name}_net
-
-    # The new buffer drives the loads now; its input is the next root.
-    foreach iterm [[$first getNet] getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return [[$iterm getInst] findITerm A]
-        }
-    }
-    error "clock balance: no buffer ahead of [[$first getInst] getName]"
 }
 
 # Single tiles, up to the latest one

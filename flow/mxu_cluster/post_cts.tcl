@@ -8,6 +8,7 @@ set here [file dirname [info script]]
 set ::clock_tree_built 1
 source $::env(MXU_CLUSTER_SDC)
 estimate_parasitics -placement
+source $here/clock_leaves.tcl
 source $here/clock_balance.tcl
 
 source $::env(MXU_CLUSTER_SDC)
