@@ -33,12 +33,13 @@ stage = "layout"
 reason = "the top's own flops are replaced by scan flops and stitched into chains 8 and 9 after placement"
 
 # Scan ports in functional mode are held by case analysis and see no
-# traffic; they keep a bound so that nothing is unconstrained.
+# traffic; they keep a bound of 100 ps outside so that nothing is
+# unconstrained.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # Shift at 10 ns on both clocks: every port gets 4 ns outside.
 [[timing.port]]
