@@ -988,3 +988,31 @@ two-stage synchronizer. What a reset of one domain alone does, and when each
 port accepts transfers again, is given in "Mondulkiro-MXU interface",
 "Clocks and resets" and "Register port". The tiles have their own reset from
 the sequencer and are always reset on power-up.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``fd22954`` (2026-12-20), after the first routed
+tile and the first placements of the top at 700 x 400 um. The last changes
+before it each came from a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - Both levels' result outputs leave from a head register, and the late
+       pop or ``res_ready`` reaches only the count, the flags and the head's
+       load enable.
+     - Routed tile of run tile_007: -115 ps at ``res_data``, through the read
+       pointer's 138 output selects.
+   * - ``act_ready`` and the count of accepted beats follow registers alone.
+     - Placed top: -136 ps and then -116 ps from ``act_first`` through the
+       count into ``act_ready``.
+   * - The top's output stage loads through enables, not clock gates.
+     - Trial tree of the top: the gated head register sat 130 ps off the
+       merge stages, and hold repair ran out of buffers.
+
+From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test, and is added to this table. Coverage of the RTL (90% of
+lines and branches at both levels) has been part of CI since the freeze.
