@@ -4,9 +4,8 @@
 // merge stage only when it is sure to have room in the next cycle. res_ready
 // reaches the count and the head's load enable; the head's data select
 // follows the held count and the merge side alone. The registers load
-// through enables rather than clock gates, because a gated branch here
-// clocked the head some 130 ps off the merge stages and their scan chain
-// neighbours, which hold repair could not close.
+// through enables rather than clock gates, so that the top's register tree
+// has no gated branch.
 module mxu_result_output
   import mxu_pkg::*;
 (
