@@ -992,7 +992,7 @@ the sequencer and are always reset on power-up.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``fd22954`` (2026-12-20), after the first routed
+The RTL is frozen at commit ``cfd7ada`` (2026-12-20), after the first routed
 tile and the first placements of the top at 700 x 400 um. The last changes
 before it each came from a run:
 
@@ -1010,8 +1010,11 @@ before it each came from a run:
      - Placed top: -136 ps and then -116 ps from ``act_first`` through the
        count into ``act_ready``.
    * - The top's output stage loads through enables, not clock gates.
-     - Trial tree of the top: the gated head register sat 130 ps off the
-       merge stages, and hold repair ran out of buffers.
+     - Trial tree of the top: hold repair ran out of buffers at the merge
+       stages next to the gated head register. The same failure without
+       the gates (run cluster_005) came from the register tree's spread,
+       which the flow now balances; the enables stay, so that the top's
+       register tree has no gated branch.
 
 From the freeze on, an RTL change needs a reason from a report, a review or
 a failing test, and is added to this table. Coverage of the RTL (90% of

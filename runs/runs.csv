@@ -18,3 +18,13 @@ cluster_003,2026-12-20,mxu_cluster,grt,b45a86f,-0.304,-1.416,0.010,0,-,3344,flow
 tile_007,2026-12-20,mxu_tile,route,2a41dd9,-,-,-,0,0,5519,detailed route clean after 8 iterations (9050 markers after the first) in 58 minutes on a shared machine; 221859 um
 tile_007,2026-12-20,mxu_tile,final,2a41dd9,-0.114,-3.887,0.004,0,0,5519,RCX slow corner: read_pointer fan-out net of the result buffer (138 loads at 456 ps slew) makes res_data miss by 114 ps; SRAM clock nets renamed before extraction; utilization 64.9%
 tile_007,2026-12-20,mxu_tile,signoff,2a41dd9,-0.116,-3.980,0.003,0,0,5438,SIGNOFF FAIL: output setup on res_data at all three corners and 82 slew misses (one read_pointer net); scan_out[1] without port buffer; VDD drop 0.74% against 0.6%; no recorded figures; 24 checks pass
+tile_008,2026-12-20,mxu_tile,place,7388210,-0.002,-0.002,-,-,-,4919,148 x 140 um; result outputs from a head register; scan ports buffered; M5 pairs every 2.7 um; utilization 52.5%
+tile_008,2026-12-20,mxu_tile,cts,7388210,0.000,0.000,0.015,-,-,5113,latency 252-299 ps slow and 145-175 ps fast; banks 25-37 ps after the register mean; 4562 hold buffers
+tile_008,2026-12-20,mxu_tile,grt,7388210,-0.001,-0.002,0.015,0,-,5497,18.2% of M2-M6 resources; 270758 um
+tile_008,2026-12-20,mxu_tile,route,7388210,-,-,-,0,0,5497,detailed route clean after 7 iterations in 37 minutes; 214824 um
+tile_008,2026-12-20,mxu_tile,final,7388210,0.000,0.000,-,0,0,5497,RCX slow corner worst slack +23.6 ps; views written from 6_final one corner a session (clock tree path 205-254 ps slow)
+tile_008,2026-12-20,mxu_tile,signoff,7388210,0.024,0.000,0.009,0,0,5406,SIGNOFF FAIL only on three pending rows that no longer failed (removed) and the open record; 24 checks pass; power 26.2 mW
+cluster_004,2026-12-20,mxu_cluster,place,7388210,-0.136,-0.756,-,-,-,-,700 x 400 um on the tile 008 views after its tree; act_first through the accepted-beat incrementer -136 ps; floorplan check 13 of 13
+cluster_004,2026-12-20,mxu_cluster,cts,7388210,-0.139,-,-0.094,-,-,-,stopped by RSZ-0060 at 7427 hold buffers with -93.6 ps left at the merge stages; first put down to the clock-gated output stage, the same failure without the gates (cluster_005) came from the register tree
+cluster_005,2026-12-20,mxu_cluster,place,659f7a7,-0.116,-7.701,-,-,-,-,output stage on enables; act_first to act_ready -116 ps through 280 ps of wire and eight gates
+cluster_005,2026-12-20,mxu_cluster,cts,a0955dc,-,-,-0.122,-,-,-,register leaf means 649-859 ps slow: the H-tree over the spine clocks its ends late; hold repair stopped; led to the leaf delay chains
