@@ -2,6 +2,9 @@
 include = ["signoff/mxu_cluster.limits.toml", "signoff/mxu_cluster.sources.toml"]
 design = "designs/mxu_cluster.json"
 
+# Eight tiles of about 45,000 cells each under the top
+patience = 4
+
 [files]
 synth = "build/orfs/mxu_cluster/results/asap7/mxu_cluster/base/1_2_yosys.v"
 odb = "build/orfs/mxu_cluster/results/asap7/mxu_cluster/base/6_final.odb"
