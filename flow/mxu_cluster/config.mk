@@ -121,7 +121,11 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Global route
+# The flow's repair after global routing is replaced by post_global_route.tcl,
+# which caps the hold repair.
 export PRE_GLOBAL_ROUTE_TCL = $(MXU_CLUSTER_FLOW)/pre_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(MXU_CLUSTER_FLOW)/post_global_route.tcl
 
 # Final report and GDS
 # The tile's own GDS is merged in place of its abstract. The drop is judged

@@ -1,0 +1,16 @@
+name,figure,value
+mxu_tile,bench_peak_from_ns,11084
+mxu_tile,bench_peak_to_ns,13359
+mxu_tile,bench_products_per_cycle,256
+mxu_tile,cell_area_um2,5406.19
+mxu_tile,core_area_um2,20076.7
+mxu_tile,die_area_um2,20720
+mxu_tile,excepted_endpoints,0
+mxu_tile,exceptions,2
+mxu_tile,hold_slack_ns,0.008982
+mxu_tile,period_ns,1.111
+mxu_tile,power_mw,26.2359
+mxu_tile,setup_slack_ns,0.023571
+mxu_tile,synth_cells,33176
+mxu_tile,timed_endpoints,20800
+mxu_tile,wire_length_um,214825
