@@ -17,7 +17,8 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(CLUSTER_DONT_USE)'
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final \
-	cluster-synth-netlist cluster-placed-odb cluster-check-floorplan cluster-spine-route cluster-bump-sources
+	cluster-synth-netlist cluster-placed-odb cluster-check-floorplan cluster-spine-route cluster-bump-sources \
+	cluster-image
 
 # Synthesis alone needs no tile abstract; the database of the synthesized
 # netlist (1_synth.odb) is made by the floorplan target, once the LEF exists.
@@ -67,3 +68,8 @@ cluster-spine-route:
 cluster-bump-sources:
 	@set -o pipefail; cd $(CLUSTER_ROOT) && BUMP_ODB=$(CLUSTER_RESULTS)/3_place.odb \
 		openroad -exit -no_init flow/mxu_cluster/bump_sources.tcl 2>/dev/null | sed -n 's/^toml: //p'
+
+# Layout picture of the routed top for the documents
+cluster-image:
+	cd $(CLUSTER_ROOT) && IMG_ODB=$(CLUSTER_RESULTS)/6_final.odb IMG_OUT=doc/images/cluster_routed.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/images/layout_picture.tcl
