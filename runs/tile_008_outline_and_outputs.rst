@@ -97,6 +97,34 @@ record check was open::
    wire_length_um=2.1482e+05 power_mw=26.236 period_ns=1.111 setup_slack_ns=0.023571
    hold_slack_ns=0.008982 timed_endpoints=20800
 
+With the rows removed, a run with ``--record`` wrote the tile's figures to
+runs/signoff.csv (its only failing check was record itself, on its own
+pending row), and the next full run gave::
+
+   SIGNOFF PASS mxu_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 007
+     - run 008
+   * - setup slack (worst corner, func)
+     - -115.5 ps
+     - +23.6 ps
+   * - hold slack (worst corner)
+     - +2.7 ps
+     - +9.0 ps
+   * - slew misses
+     - 82
+     - 0
+   * - VDD drop against the 0.6% share
+     - 0.74%
+     - within the share
+   * - cell area, power on the workload
+     - 5,438 um2, 26.4 mW
+     - 5,406 um2, 26.2 mW
+
 The views for the top were written from ``6_final`` with one corner a
 session. The view's clock tree path at the slow corner is 205 to 254 ps,
 against 228 to 348 ps in the view written after the tree.
