@@ -31,6 +31,7 @@ signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-abstract
 	$(MAKE) cluster-final
+	$(MAKE) cluster-eco
 	@failed=0; \
 	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/mxu_tile || failed=1; \
 	signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_CORES) --out build/signoff/mxu_cluster || failed=1; \

@@ -18,7 +18,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final \
 	cluster-synth-netlist cluster-placed-odb cluster-check-floorplan cluster-spine-route cluster-bump-sources \
-	cluster-image
+	cluster-image cluster-eco
 
 # Synthesis alone needs no tile abstract; the database of the synthesized
 # netlist (1_synth.odb) is made by the floorplan target, once the LEF exists.
@@ -43,6 +43,14 @@ cluster-route: cluster-synth
 # Routed database, SPEF and GDS with the tile's own GDS merged
 cluster-final: cluster-synth
 	$(CLUSTER_ORFS) finish
+
+# Timing ECO on the routed top: from a copy of the final database to a new
+# 6_1_fill.odb, then the flow's final report and GDS again
+cluster-eco:
+	cd $(CLUSTER_RESULTS) && cp 6_final.odb 6_0_pre_eco.odb && cp 6_final.sdc 6_0_pre_eco.sdc \
+		&& cp 6_final.spef 6_0_pre_eco.spef
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/mxu_cluster/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(CLUSTER_ORFS) do-6_report do-gds
 
 # Paths that other steps read
 cluster-synth-netlist:

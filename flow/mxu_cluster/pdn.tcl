@@ -24,7 +24,7 @@ set tiles_pattern "([join $tile_names |])"
 add_global_connection -net VDD_AON -inst_pattern "^(?!$tiles_pattern\$).*\$" -pin_pattern {^VDD$} -power
 add_global_connection -net VDD_TILE -inst_pattern "^$tiles_pattern\$" -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
+source [file join [file dirname [info script]] clamp_supplies.tcl]
 set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_TILE
 
 # Bump map
