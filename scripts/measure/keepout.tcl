@@ -10,7 +10,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # 30 x 30 um on the monitor's bump at (225, 200)
-set box [list [expr {210 * $dbu}] [expr {185 * $dbu}] [expr {240 * $dbu}] [expr {215 * $dbu}]]
+# MEASURE_BOX (x1 y1 x2 y2 in um) moves the box, to see the check fail on
+# a routed area.
+set corners {210 185 240 215}
+if {[info exists ::env(MEASURE_BOX)]} {
+    set corners $::env(MEASURE_BOX)
+}
+set box [lmap value $corners {expr {round($value * $dbu)}}]
 set top_level [[[ord::get_db_tech] findLayer M8] getRoutingLevel]
 
 proc inside {rect} {
@@ -40,18 +46,43 @@ foreach inst [$block getInsts] {
 
 set wires {}
 set straps {}
-set shape [odb::dbShape]
+
+# Signal wires are read path by path: every point, and every segment
+# between two points of a path, is tested against the box. Signal nets
+# route on M7 at most, so each counts as below M8.
+proc wire_inside {wire} {
+    lassign $::box left bottom right top
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while 1 {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+            return 0
+        }
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set previous {}
+        }
+        if {$opcode != $::odb::dbWireDecoder_POINT && $opcode != $::odb::dbWireDecoder_POINT_EXT} continue
+        lassign [$decoder getPoint] x y
+        if {[llength $previous]} {
+            lassign $previous x0 y0
+        } else {
+            set x0 $x
+            set y0 $y
+        }
+        if {max($x, $x0) > $left && min($x, $x0) < $right && max($y, $y0) > $bottom && min($y, $y0) < $top} {
+            return 1
+        }
+        set previous [list $x $y]
+    }
+}
+
 foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL" && [inside [$wire getBBox]]} {
-        set shapes [odb::dbWireShapeItr]
-        $shapes begin $wire
-        while {[$shapes next $shape]} {
-            if {[below_m8 [$shape getTechLayer]] && [inside [$shape getBox]]} {
-                lappend wires [$net getName]
-                break
-            }
-        }
+    if {$wire ne "NULL" && [wire_inside $wire]} {
+        lappend wires [$net getName]
     }
     foreach special [$net getSWires] {
         foreach piece [$special getWires] {
@@ -71,8 +102,8 @@ foreach net [$block getNets] {
 
 set found [expr {[llength $cells] + [llength $wires] + [llength $straps]}]
 set verdict [expr {$found == 0 ? "PASS" : "FAIL"}]
-puts [format "%s measure_keepout: %d cells, %d signal nets, %d supply shapes below M8 in (210, 185) to (240, 215) um" \
-    $verdict [llength $cells] [llength [lsort -unique $wires]] [llength $straps]]
+puts [format "%s measure_keepout: %d cells, %d signal nets, %d supply shapes below M8 in (%s, %s) to (%s, %s) um" \
+    $verdict [llength $cells] [llength [lsort -unique $wires]] [llength $straps] {*}$corners]
 foreach item [lrange [concat $cells [lsort -unique $wires] $straps] 0 9] {
     puts "  $item"
 }
