@@ -3,16 +3,16 @@
 # The routed top of run cluster_006 left test_mode without a buffer tree
 # (2.2 ns of slew at the clock-stop gates), missed setup by 30 ps from
 # res_ready into the output stage's 264 load enables in the flow's final
-# report, and after global routing about
-# 40 endpoints at the merge stages held -7 ps at the fast corner. Those
+# report, and after global routing about 40 endpoints at the merge stages
+# held -7 ps at the fast corner. Those
 # hold paths come from the tile outputs through the clamps, and the same
 # clamps carry the clamp enable's path, whose setup slack left no room for
 # the flow's 10 ps hold margin. Here the routed database is repaired on its
 # extracted parasitics, setup first and then hold to a 2 ps margin; new and
 # resized cells are legalised with every other cell locked, and only the
-# nets that they touch are routed again. The stage starts from a copy of the final database
-# (6_0_pre_eco) and writes 6_1_fill.odb again, from which the flow's final
-# report and GDS follow.
+# nets that they touch are routed again. The stage starts from a copy of
+# the final database (6_0_pre_eco) and writes 6_1_fill.odb again, from
+# which the flow's final report and GDS follow.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_pre_eco.odb 6_0_pre_eco.sdc
@@ -100,4 +100,7 @@ report_worst_slack -max
 filler_placement $::env(FILL_CELLS)
 source [file join [file dirname [info script]] clamp_supplies.tcl]
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# The constraints are those of the routed database; write_sdc stopped on
+# the reference pins of the port delays.
+file copy -force $::env(RESULTS_DIR)/6_0_pre_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
