@@ -12,7 +12,7 @@ help:
 	@echo "make tile-place       tile flow through placement (flow/mxu_tile/tile.mk has the later stages)"
 	@echo "make cluster-place    top flow through placement on the tile's views"
 	@echo "make verify           own netlist simulations, flat timing, measures and combined IR (flow/verify.mk)"
-	@echo "make picture          layout picture of the placed top for the README"
+	@echo "make cluster-image    layout picture of the routed top for the README"
 	@echo "make signoff          both levels to GDS, the tile's views, the sign-off command at both levels, make verify"
 
 ci:
@@ -38,12 +38,8 @@ signoff:
 	$(MAKE) -k verify || failed=1; \
 	exit $$failed
 
-picture:
-	IMG_ODB=build/orfs/mxu_cluster/results/asap7/mxu_cluster/base/3_place.odb IMG_OUT=doc/images/cluster_placed.png \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/images/layout_picture.tcl
-
 -include flow/mxu_tile/tile.mk
 -include flow/mxu_cluster/cluster.mk
 -include flow/verify.mk
 
-.PHONY: help ci model-test cases picture signoff
+.PHONY: help ci model-test cases signoff

@@ -81,3 +81,4 @@ cluster-bump-sources:
 cluster-image:
 	cd $(CLUSTER_ROOT) && IMG_ODB=$(CLUSTER_RESULTS)/6_final.odb IMG_OUT=doc/images/cluster_routed.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/images/layout_picture.tcl
+	cd $(CLUSTER_ROOT) && convert doc/images/cluster_routed.png -resize 740x -colors 64 doc/images/cluster_routed.png
