@@ -28,3 +28,8 @@ cluster_004,2026-12-20,mxu_cluster,place,7388210,-0.136,-0.756,-,-,-,-,700 x 400
 cluster_004,2026-12-20,mxu_cluster,cts,7388210,-0.139,-,-0.094,-,-,-,stopped by RSZ-0060 at 7427 hold buffers with -93.6 ps left at the merge stages; first put down to the clock-gated output stage, the same failure without the gates (cluster_005) came from the register tree
 cluster_005,2026-12-20,mxu_cluster,place,659f7a7,-0.116,-7.701,-,-,-,-,output stage on enables; act_first to act_ready -116 ps through 280 ps of wire and eight gates
 cluster_005,2026-12-20,mxu_cluster,cts,a0955dc,-,-,-0.122,-,-,-,register leaf means 649-859 ps slow: the H-tree over the spine clocks its ends late; hold repair stopped; led to the leaf delay chains
+cluster_006,2026-12-20,mxu_cluster,place,fe04ef2,-0.104,-0.197,-,-,-,3170,700 x 400 um on the routed tile 008 views; worst at scan_out[4] against the old 400 ps functional scan bound (now 100 ps); floorplan check 13 of 13
+cluster_006,2026-12-20,mxu_cluster,cts,0b959ef,0.001,0.000,0.007,-,-,3294,leaf chains 836 buffers (leaf means 746-770 ps slow); 22 balance buffers; tiles -8.7 to +19.4 ps from the register mean; 3533 hold buffers
+cluster_006,2026-12-20,mxu_cluster,grt,bb18a73,0.002,0.000,-0.007,0,-,3666,11 extra rounds to no overflow; the flow's hold repair stalled at -7.3 ps (clamp-enable setup on the same paths) and was replaced by a capped repair
+cluster_006,2026-12-20,mxu_cluster,route,bb18a73,-,-,-,0,0,3666,detailed route clean after 12 iterations in 45 minutes; 527619 um
+cluster_006,2026-12-20,mxu_cluster,final,bb18a73,-0.030,-0.840,-0.001,0,0,3769,flow's final report (two corners in one session) -29.7 ps at res_ready into the output stage's enables; GDS with the tiles merged

@@ -104,6 +104,14 @@ foreach {kind delay} {setup max hold min} {
     puts "flat $mode $corner: $line"
 }
 
+# Worst endpoints anywhere
+foreach delay {max min} {
+    puts $report "\n[dict get {max setup min hold} $delay], worst endpoints"
+    sta::redirect_string_begin
+    report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+    puts $report [sta::redirect_string_end]
+}
+
 # Paths across the tile boundary
 # Into a tile through its input pins, and out of it through its outputs,
 # each with the five worst endpoints.
