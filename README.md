@@ -45,6 +45,35 @@ The RTL is frozen at `cfd7ada` (specification, "RTL freeze").
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (see the open items) | cluster_006 |
 | static IR drop | 3% at 1.25 times peak power | | |
 
+## Open items
+
+Each is a row of `signoff/pending` with its figure.
+
+* The top's gate-level simulation fails every run: at the first clock edge
+  the tiles leave reset and see a pop, because `tile_reset_n` and the tile
+  controls come from registers that a core reset clears only
+  synchronously, and the simulator starts them at random or all ones. An
+  asynchronous assertion of those registers is the fix, an RTL change after
+  the freeze.
+* Hold at the fast corner at the top: -9.8 ps at 89 endpoints (west input
+  registers and merge stages behind the clamps) on the database of record.
+  A first timing ECO on a copy reached -4.2 ps at 85 endpoints and built
+  the `test_mode` tree; its next round repairs hold with the fast corner
+  alone.
+* Slew at the top: `test_mode` had no buffer tree on the database of
+  record (225 pins over, worst 2.2 ns); the flow now builds it before
+  global routing, and the ECO builds it on a routed database. Clock slew of
+  one spine leaf is 68.7 ps at the typical corner against 60 ps.
+* The top's supply pins of the 2,208 kept clamps were on no net on the
+  database of record; the grid hook and the ECO now connect them.
+* Flat timing: -10.1 ps of setup in the functional mode at the slow corner,
+  and in the shift mode OpenSTA passes no clock edge through the clock-stop
+  gates whose test enable `test_mode` holds at 1, so the tiles' registers
+  are untimed there (the sign-off command times them).
+* The top's response to `res_ready` now reaches its 264 head registers
+  through load enables and sits at 0 to -1.2 ps at the slow corner; clock
+  gates there would be faster.
+
 ## Documents
 
 | document | contents |
