@@ -42,8 +42,11 @@ The RTL is frozen at `cfd7ada` (specification, "RTL freeze").
 | SLVT share | at most 25% of cells | tile 2.6%, top 0% | own measure, tile_008 and cluster_006 |
 | activation latency | at most 4 cycles | 4 register stages to every tile's segment queue | own measure on the final netlists |
 | clock tree, top | balanced to the tile's insertion delay | register means 746 to 770 ps (slow) after the leaf chains; tiles' flops -8.7 to +19.4 ps from the registers' mean | cluster_006 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (see the open items) | cluster_006 |
-| static IR drop | 3% at 1.25 times peak power | | |
+| core clock, top | 1.111 ns at SS 0.63 V 100 C, 5% derates | setup +0.7 ps; hold -9.8 ps at FF (89 endpoints, listed) | cluster_006 sign-off |
+| power, cluster | | 222.8 mW on the workload, tiles counted from their own runs | cluster_006 sign-off |
+| DRC, LVS, top | clean | pass, with the tiles' GDS merged | cluster_006 sign-off |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; misses listed in the open items | cluster_006 |
+| own checks on the final netlists | pass | reset and scan pass; flat timing fails (listed) | `make verify` on cluster_006 |
 
 ## Open items
 
