@@ -46,7 +46,7 @@ The RTL is frozen at `cfd7ada` (specification, "RTL freeze").
 | power, cluster | | 222.8 mW on the workload, tiles counted from their own runs | cluster_006 sign-off |
 | DRC, LVS, top | clean | pass, with the tiles' GDS merged | cluster_006 sign-off |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; misses listed in the open items | cluster_006 |
-| own checks on the final netlists | pass | reset and scan pass; flat timing fails (listed) | `make verify` on cluster_006 |
+| own checks on the final netlists | pass | four-state reset, scan shift and capture of all 14 chains, and the power cycle (three clamps, results equal to the model) pass; flat timing fails (listed) | `make verify` on cluster_006 |
 
 ## Open items
 
@@ -69,10 +69,16 @@ Each is a row of `signoff/pending` with its figure.
   one spine leaf is 68.7 ps at the typical corner against 60 ps.
 * The top's supply pins of the 2,208 kept clamps were on no net on the
   database of record; the grid hook and the ECO now connect them.
-* Flat timing: -10.1 ps of setup in the functional mode at the slow corner,
-  and in the shift mode OpenSTA passes no clock edge through the clock-stop
-  gates whose test enable `test_mode` holds at 1, so the tiles' registers
-  are untimed there (the sign-off command times them).
+* Flat timing: -10.1 ps of setup in the functional mode at the slow corner
+  (`res_ready` into the head registers) and -30.8 ps of hold at the fast
+  corner (west input registers). In the shift mode OpenSTA passes no clock
+  edge through the clock-stop gates whose test enable `test_mode` holds at
+  1, so the tiles' registers are untimed there (the sign-off command times
+  them).
+* The top's drop analysis could not run on the database of record, so the
+  combined drop of both levels against 3% is not measured yet.
+* The database of record predates the ECO stage and the flow's fixes for
+  `test_mode` and the clamps' supplies; `make signoff` now includes them.
 * The top's response to `res_ready` now reaches its 264 head registers
   through load enables and sits at 0 to -1.2 ps at the slow corner; clock
   gates there would be faster.
