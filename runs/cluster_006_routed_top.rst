@@ -173,3 +173,18 @@ hold repair saw the fast-corner misses only in part (its margin was met
 after 190 buffers). The next round repairs hold in a session of the fast
 corner alone and takes the slew of its new nets into the repair. The
 database of record stays the one before the ECO.
+
+The drop analysis, which could not run on the database of record, ran on
+the ECO trial's copy (``--only power,ir``)::
+
+   fail drop/VDD_AON: 2.3451 % (at most 1.8), 16.4 mV at clkbuf_1_0_0_clk_core_regs (347.112, 115.83)
+   fail drop/VSS: 2.4091 % (at most 1.8), 16.9 mV at clock_balance_tile2_19922 (457.272, 172.26)
+
+VDD_TILE passes. The worst VDD_AON point is a clock buffer in the centre
+channel between tiles 1 and 2: the VDD_AON mesh on M8 and M9 lies only over
+the spine, so the top's cells in the channel and in the south margin draw
+their current through the top's M5 to M7 grid. With the tile's own run the
+combined script gives 1.75% on VDD_TILE and 2.93% on VDD_AON at 1.25 times
+the workload's power, against 3%, and finds banks 0 and 1 at 4.96 and
+4.97 mW against the 5 mW each must count.
+

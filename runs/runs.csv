@@ -35,3 +35,4 @@ cluster_006,2026-12-20,mxu_cluster,route,bb18a73,-,-,-,0,0,3666,detailed route c
 cluster_006,2026-12-20,mxu_cluster,final,bb18a73,-0.030,-0.840,-0.001,0,0,3769,flow's final report (two corners in one session) -29.7 ps at res_ready into the output stage's enables; GDS with the tiles merged
 cluster_006,2026-12-20,mxu_cluster,signoff,bb18a73,0.001,0.000,-0.010,0,0,3230,SIGNOFF FAIL: 21 checks pass (DRC and LVS among them); gatesim (tile reset at the first edge) grid (clamp supplies) ir (could not run) slack (hold -9.8 ps FF) clocks (one leaf 68.7 ps) electrical (test_mode) record; 222.8 mW
 cluster_006,2026-12-20,mxu_cluster,eco,dd63060,-0.001,-0.001,-0.004,0,-,-,make cluster-eco on a copy: test_mode tree; 190 hold buffers; 395 nets routed again in 30 minutes; --only checks: hold -4.2 ps (85 endpoints) setup -1.2 ps (1) slew 89 pins; grid structure crossings pass
+cluster_006,2026-12-20,mxu_cluster,eco-ir,dd63060,-,-,-,-,-,-,signoff --only power,ir on the ECO trial's copy: VDD_TILE passes; VDD_AON 2.35% and VSS 2.41% against the cluster's 1.8% share; combined VDD_TILE 1.75% and VDD_AON 2.93% at 1.25 times the workload's power

@@ -46,6 +46,7 @@ The RTL is frozen at `cfd7ada` (specification, "RTL freeze").
 | power, cluster | | 222.8 mW on the workload, tiles counted from their own runs | cluster_006 sign-off |
 | DRC, LVS, top | clean | pass, with the tiles' GDS merged | cluster_006 sign-off |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; misses listed in the open items | cluster_006 |
+| static IR drop | 3% at 1.25 times peak power, 1.8% of it in the cluster grid | on the ECO trial's copy: VDD_TILE 1.75% and VDD_AON 2.93% combined; the cluster grid alone 2.35% (VDD_AON) and 2.41% (VSS) against 1.8% (listed) | cluster_006 ECO trial, own combined script |
 | own checks on the final netlists | pass | four-state reset, scan shift and capture of all 14 chains, and the power cycle (three clamps, results equal to the model) pass; flat timing fails (listed) | `make verify` on cluster_006 |
 
 ## Open items
@@ -75,8 +76,12 @@ Each is a row of `signoff/pending` with its figure.
   edge through the clock-stop gates whose test enable `test_mode` holds at
   1, so the tiles' registers are untimed there (the sign-off command times
   them).
-* The top's drop analysis could not run on the database of record, so the
-  combined drop of both levels against 3% is not measured yet.
+* The top's drop analysis could not run on the database of record. On the
+  ECO trial's copy the cluster grid drops 2.35% on VDD_AON and 2.41% on VSS
+  against its 1.8% share: the VDD_AON mesh lies only over the spine, and
+  the top's cells in the centre channel and the south margin draw through
+  the top's own M5 to M7 grid. Two of a tile's four banks count 4.96 and
+  4.97 mW against the 5 mW that the specification asks of each.
 * The database of record predates the ECO stage and the flow's fixes for
   `test_mode` and the clamps' supplies; `make signoff` now includes them.
 * The top's response to `res_ready` now reaches its 264 head registers
