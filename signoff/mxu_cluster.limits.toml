@@ -71,3 +71,9 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_products_per_cycle"
 min = 256
+
+# Outline at RTL freeze: 700 x 400 um, two rows of four 148 x 140 um tiles
+# with 12 um channels around a 60 um spine, 14 bump columns and 8 bump rows.
+[[goal]]
+figure = "die_area_um2"
+max = 280000

@@ -29,8 +29,14 @@ ir_drop_pct = 0.6
 [routing]
 top_layer = "M6"
 
-# Each SRAM macro counts 5 mW at the peak workload. The macro's Liberty gives
-# about 2.5 mW at 900 MHz with its clock running (2 x 1.345 pJ a cycle plus
-# 0.13 mW of leakage), and this adds the rest.
+# Each SRAM macro counts at least 5 mW at the peak workload. The macro's
+# Liberty gives 2.46 to 2.57 mW for the four banks in the workload, so this
+# adds 2.55 mW to each.
 [power]
-macro_mw = { fakeram_256x128 = 2.5 }
+macro_mw = { fakeram_256x128 = 2.55 }
+
+# Outline at RTL freeze: 148 x 140 um, the tile's measured cell and macro
+# area at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 20720
