@@ -571,6 +571,10 @@ capture as well as shift), and every other clock gate is enabled by
 in turn; chain 8 holds the top's ``clk_core`` registers and chain 9 its
 ``clk_fab`` registers. Both clocks shift at 10 ns.
 
+Test mode is entered with ``rst_core_n`` asserted, held for at least 16
+``clk_core`` cycles after ``test_mode`` rises, because the tiles' registers
+clear only on a clock edge and the tiles' clocks run from then on.
+
 Tile partition ports
 --------------------
 

@@ -56,8 +56,10 @@ module mxu_rail_sequencer
   assign leave_on = tiles_on && !test_mode && (!power_on || !rail_good_seen);
   assign stay_on = tiles_on && !leave_on;
 
-  // state and clocked controls
-  always_ff @(posedge clk) begin
+  // State and tile controls reset asynchronously: the tile reset, the
+  // tiles' clock enable and the state that drives them are known as soon as
+  // the core reset is asserted, before the first clock edge reaches a tile.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= OFF;
       wake_count <= '0;

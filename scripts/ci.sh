@@ -34,6 +34,9 @@ step model python3 -m pytest -q model
 step function_tile signoff run signoff/mxu_tile.toml --only "$CI_FUNCTION" --out "$out/signoff/mxu_tile"
 step function_cluster signoff run signoff/mxu_cluster.toml --only "$CI_FUNCTION" --out "$out/signoff/mxu_cluster"
 
+# RTL bench from random and all-ones register starts
+step random_start scripts/sim/random_start.sh "$out/random_start"
+
 # Tile flow through global placement with the flow's own checks and the
 # sign-off command's early checks of the placed tile
 step tile_ci make tile-ci
