@@ -63,6 +63,44 @@ foreach inst [$block getInsts] {
     }
 }
 
+# South feed
+# The south pins come in through the centre channel, and the register port,
+# the resets and the clock roots sit in the south margin beside them, far
+# from the spine's VDD_AON rows. Through the top's M5 to M7 grid alone they
+# dropped 2.35% (ECO trial of run cluster_006). Within 100 um of the centre
+# channel, the M8 supply rows of the south margin that no row-0 pad covers
+# carry VDD_AON, and so do the M9 supply straps that no pad covers, from the
+# south edge up to the spine.
+set tiles_bottom $die_height
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mxu_tile"} continue
+    set tiles_bottom [expr {min($tiles_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+}
+# The centre channel carries the south pins' wires and the clock's root up
+# to the spine. Over it, each M8 supply row of the south tile row has a
+# VDD_AON piece, which the feed's M9 straps and the channel's M7 straps
+# join, with 2 um to the rows' VDD_TILE pieces on either side.
+set channel_west 0.0
+set channel_east $die_width
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mxu_tile"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] > [$die yMax] / 2} continue
+    set west [expr {[$box xMin] / double($dbu)}]
+    set east [expr {[$box xMax] / double($dbu)}]
+    if {$east <= $die_width / 2.0} {set channel_west [expr {max($channel_west, $east)}]}
+    if {$west >= $die_width / 2.0} {set channel_east [expr {min($channel_east, $west)}]}
+}
+set feed_west [expr {$die_width / 2.0 - 100.0}]
+set feed_east [expr {$die_width / 2.0 + 100.0}]
+set pad_half 8.0
+
+proc under_pad {x pad_half} {
+    set offset [expr {fmod($x - 25.0, 50.0)}]
+    if {$offset < 0} {set offset [expr {$offset + 50.0}]}
+    return [expr {$offset <= $pad_half || $offset >= 50.0 - $pad_half}]
+}
+
 foreach name {VDD_AON VDD_TILE VSS} {
     set net [$block findNet $name]
     $net setSpecial
@@ -90,6 +128,20 @@ for {set k 0} {2.5 + $k * $strap_pitch < $die_height} {incr k} {
         set name VDD_TILE
     }
     if {$name ne "VSS"} {lappend supply_rows [list $y $name]}
+    if {$name eq "VDD_TILE" && $y > $pad_half && $y + $half < $tiles_bottom} {
+        mesh_strap $mesh(VDD_TILE) M8 0 [expr {$y - $half}] [expr {$feed_west - 1.0}] [expr {$y + $half}]
+        mesh_strap $mesh(VDD_AON) M8 [expr {$feed_west + 1.0}] [expr {$y - $half}] \
+            [expr {$feed_east - 1.0}] [expr {$y + $half}]
+        mesh_strap $mesh(VDD_TILE) M8 [expr {$feed_east + 1.0}] [expr {$y - $half}] $die_width [expr {$y + $half}]
+        continue
+    }
+    if {$name eq "VDD_TILE" && $y > $tiles_bottom && $y < $spine_bottom} {
+        mesh_strap $mesh(VDD_TILE) M8 0 [expr {$y - $half}] [expr {$channel_west - 1.0}] [expr {$y + $half}]
+        mesh_strap $mesh(VDD_AON) M8 [expr {$channel_west + 1.0}] [expr {$y - $half}] \
+            [expr {$channel_east - 1.0}] [expr {$y + $half}]
+        mesh_strap $mesh(VDD_TILE) M8 [expr {$channel_east + 1.0}] [expr {$y - $half}] $die_width [expr {$y + $half}]
+        continue
+    }
     mesh_strap $mesh($name) M8 0 [expr {$y - $half}] $die_width [expr {$y + $half}]
 }
 
@@ -122,7 +174,14 @@ for {set i [expr {($spine_row + 1) % 2}]} {25.0 + 50.0 * $i < $die_width} {incr 
     set column [expr {25.0 + 50.0 * $i}]
     if {$column != 225.0} {lappend aon_columns $column}
 }
-set pad_half 8.0
+set feed_pieces {}
+foreach piece $pieces {
+    lassign $piece y1 y2 name
+    if {$name eq "VDD_AON"} {
+        set feed_pieces [list [list 0.0 $y2 VDD_AON] [list [expr {$y2 + 2.0}] $die_height VDD_TILE]]
+    }
+}
+set feed_straps 0
 for {set k 0} {2.5 + $k * $strap_pitch < $die_width} {incr k} {
     set x [expr {2.5 + $k * $strap_pitch}]
     if {$k % 2} {
@@ -132,6 +191,14 @@ for {set k 0} {2.5 + $k * $strap_pitch < $die_width} {incr k} {
     set under_aon 0
     foreach column $aon_columns {
         if {abs($x - $column) <= $pad_half} {set under_aon 1}
+    }
+    if {!$under_aon && $x > $feed_west && $x < $feed_east && ![under_pad $x $pad_half]} {
+        foreach piece $feed_pieces {
+            lassign $piece y1 y2 name
+            mesh_strap $mesh($name) M9 [expr {$x - $half}] $y1 [expr {$x + $half}] $y2
+        }
+        incr feed_straps
+        continue
     }
     if {!$under_aon} {
         mesh_strap $mesh(VDD_TILE) M9 [expr {$x - $half}] 0 [expr {$x + $half}] $die_height
@@ -143,6 +210,41 @@ for {set k 0} {2.5 + $k * $strap_pitch < $die_width} {incr k} {
     }
 }
 puts [format "pdn: spine band %.3f to %.3f um, M9 supply pieces %s" $spine_bottom $spine_top $pieces]
+puts [format "pdn: south feed %.1f to %.1f um, %d M9 straps %s, centre channel %.2f to %.2f um" \
+    $feed_west $feed_east $feed_straps $feed_pieces $channel_west $channel_east]
+
+# VDD_TILE port
+# The primary nets get their ports from the grid. The switched rail gets
+# one too, so that the abstract, the netlists and the power intent all name
+# it: a pin on each M9 strap of the rail under each of its pads.
+set tile_rail [$block findNet VDD_TILE]
+if {[llength [$tile_rail getBTerms]] == 0} {
+    set port [odb::dbBTerm_create $tile_rail VDD_TILE]
+    $port setSigType POWER
+    $port setIoType INOUT
+    set pin [odb::dbBPin_create $port]
+    set m9 [$tech findLayer M9]
+    set pads 0
+    for {set j 0} {50.0 * $j <= $die_height} {incr j} {
+        set y [expr {50.0 * $j}]
+        if {$y == $die_height / 2.0} continue
+        set low [expr {round(max(0.0, $y - $pad_half) * $dbu)}]
+        set high [expr {round(min($die_height, $y + $pad_half) * $dbu)}]
+        for {set i [expr {($j + 1) % 2}]} {25.0 + 50.0 * $i < $die_width} {incr i 2} {
+            set column [expr {25.0 + 50.0 * $i}]
+            foreach box [$mesh(VDD_TILE) getWires] {
+                if {[$box getTechLayer] ne $m9} continue
+                set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                if {abs($centre - $column) > $pad_half} continue
+                if {[$box yMin] > $low || [$box yMax] < $high} continue
+                odb::dbBox_create $pin $m9 [$box xMin] $low [$box xMax] $high
+            }
+            incr pads
+        }
+    }
+    $pin setPlacementStatus FIRM
+    puts "pdn: VDD_TILE port on $pads pads"
+}
 
 # Standard-cell grid of the top
 # Rails on M1 and M2, then M5 straps every 5.4 um, so that each channel
@@ -167,8 +269,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 
 # Tiles
 # The tiles' supply pins are their M7 straps, joined to the M8 rows above.
+# The top's straps stop 1.8 um from a tile's north and south edges, inside
+# the rows' 2.16 um halo. Ending on the row edge, they lost the vias of the
+# VSS rail there: two thirds of the stacks above the south row were missing,
+# and tile 2's clock-stop gate dropped 2.4% (ECO trial of run cluster_006).
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mxu_tile \
-    -orient {R0 MX} -halo {2.16 2.16 2.16 2.16}
+    -orient {R0 MX} -halo {2.16 1.8 2.16 1.8}
 add_pdn_connect -grid tiles -layers {M7 M8}
 
 # Mesh vias
