@@ -624,8 +624,10 @@ module mxu_cluster_tb;
                        wgt_ready, res_valid, rail_req));
       end
 
-      // rail handshake
-      if (rail_req === 1'b1 && !rail_req_seen && rail_good === 1'b1 && test_mode_cycles == 0) begin
+      // Rail handshake. test_mode forces rail_req high, and entering it from
+      // the on state with the core reset asserted first drops rail_req for
+      // the cycle between the two, so only the sequencer's rise is checked.
+      if (rail_req === 1'b1 && !rail_req_seen && rail_good === 1'b1 && test_mode !== 1'b1) begin
         fail("rail_req rose while rail_good was still high");
       end
       // rail_req falls three cycles after the clamp (CLAMP, STOP, RESET,
@@ -1546,12 +1548,24 @@ module mxu_cluster_tb;
     rail_override = 1'b0;
   endtask
 
+  // The tiles' registers clear only on a clock edge and test_mode starts
+  // their clocks, so test mode is entered with the core reset asserted and
+  // the reset is held for 16 cycles with test_mode high. The caller releases it.
+  task automatic enter_test_mode();
+    rst_core_n = 1'b0;
+    tiles_off_known = 1'b1;
+    abandon_passes();
+    core_edges(1);
+    test_mode = 1'b1;
+    core_edges(16);
+  endtask
+
   task automatic run_test_mode();
     read_cases("test_mode");
 
     // test mode with the sequencer off
-    core_edges(1);
-    test_mode = 1'b1;
+    enter_test_mode();
+    rst_core_n = 1'b1;
     core_edges(4);
     if (rail_req !== 1'b1) begin
       fail("rail_req low in test mode");
@@ -1574,20 +1588,10 @@ module mxu_cluster_tb;
     send_pass(1, 0);
     send_pass(2, 0);
     wait_act_started(1, 50);
-    test_mode = 1'b1;
-    wait_act_started(1, 200);
-    core_edges(1);
-    test_mode = 1'b0;
-    wait_passes_done(3);
-    expect_read(EVENTS, 32'h7, 32'h0, "no events after test mode");
 
-    // resets from the pins in test mode
-    core_edges(1);
-    test_mode = 1'b1;
-    core_edges(4);
-    rst_core_n = 1'b0;
-    tiles_off_known = 1'b1;
-    core_edges(9);
+    // test mode entered in mid-pass, resets from the pins
+    enter_test_mode();
+    check_reads_cleared();
     rst_core_n = 1'b1;
     core_edges(2);
     if (rail_req !== 1'b1) begin
@@ -1601,6 +1605,15 @@ module mxu_cluster_tb;
     fab_edges(4);
     expect_read(STATUS, 32'h3F, 32'h0, "STATUS after test mode");
     expect_read(EVENTS, 32'h7, 32'h0, "EVENTS after test mode");
+
+    // The reset took the weights with it. The rest of pass 1 is discarded
+    // and pass 2 must match the model.
+    power_up();
+    load_weights("weights_a.hex");
+    run_enable();
+    wait_passes_done(3);
+    check_discards();
+    expect_read(EVENTS, 32'h7, 32'h0, "no events after test mode");
   endtask
 
   task automatic check_error_response(input bit write, input logic [7:0] addr, input logic [2:0] size,
