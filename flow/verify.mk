@@ -44,7 +44,13 @@ verify-power-cycle:
 	$(VERIFY_SIM) power-cycle
 
 # One session for each mode and corner; every session runs, and any failure
-# fails the target.
+# fails the target. A late path must fail it. This copy of the cluster
+# netlist (run 006) puts an RVT buffer behind res_ready, and func slow then
+# ends in FAIL verify_flat_timing with -9.1 ps of setup at
+# u_result_output.head[97]:
+#   sed 's/^ BUFx2_ASAP7_75t_L hold11348 (/ BUFx2_ASAP7_75t_R hold11348 (/' \
+#     build/signoff/mxu_cluster/layout/final.v > build/verify/mxu_cluster_late.v
+#   make verify-flat-timing VERIFY_CLUSTER_NETLIST=build/verify/mxu_cluster_late.v
 verify-flat-timing:
 	mkdir -p $(VERIFY_OUT)/flat_timing
 	@failed=0; \
@@ -83,8 +89,8 @@ verify-measures:
 		sta -no_init -no_splash -exit scripts/measure/act_latency.tcl; \
 	exit $$failed
 
-verify-ir:
-	cd $(VERIFY_ROOT) && $(PYTHON) scripts/ir/combined_ir.py --results $(VERIFY_SIGNOFF)
+# Both levels' drops added, per rail, with the maps and reports of flow/ir.mk
+verify-ir: ir-maps
 
 # Netlists of the placed databases, for the simulations before sign-off has
 # written the final ones:

@@ -108,9 +108,13 @@ export POST_GLOBAL_PLACE_TCL = $(MXU_CLUSTER_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(MXU_CLUSTER_FLOW)/post_detail_place.tcl
 
 # Clock tree and repair
-# The tree builder's own clusters gave the top's registers the smallest
-# spread of those tried (86 ps at the slow corner, against 104 with 16
-# sinks within 30 um). clock_balance.tcl then trims the tiles against the
+# clock_trunk.tcl lays the trunk from the pin up the centre channel and
+# along the spine, with eight register taps, a tap for the south-edge
+# registers and an equal-length branch to each column of clock-stop gates.
+# The tree builder makes only the local trees below the taps. The stock
+# tree had left the register leaves 217 ps apart, which took 836 delay
+# buffers to close (run cluster_006); behind the trunk, clock_leaves.tcl
+# adds about 120. clock_balance.tcl then trims the tiles against the
 # registers. Port budgets count from the built tree, so the tree hook reads
 # the SDC again and repairs timing itself.
 export PRE_CTS_TCL = $(MXU_CLUSTER_FLOW)/pre_cts.tcl

@@ -8,6 +8,9 @@ set here [file dirname [info script]]
 set ::clock_tree_built 1
 source $::env(MXU_CLUSTER_SDC)
 estimate_parasitics -placement
+if {[info exists ::trunk_taps]} {
+    trim_trunk_taps
+}
 source $here/clock_leaves.tcl
 source $here/clock_balance.tcl
 
