@@ -174,11 +174,13 @@ for {set i [expr {($spine_row + 1) % 2}]} {25.0 + 50.0 * $i < $die_width} {incr 
     set column [expr {25.0 + 50.0 * $i}]
     if {$column != 225.0} {lappend aon_columns $column}
 }
+# The feed's VDD_AON piece stops 2 um short of the south edge: the strap's
+# north end is VDD_TILE, and the cluster to the south abuts it there.
 set feed_pieces {}
 foreach piece $pieces {
     lassign $piece y1 y2 name
     if {$name eq "VDD_AON"} {
-        set feed_pieces [list [list 0.0 $y2 VDD_AON] [list [expr {$y2 + 2.0}] $die_height VDD_TILE]]
+        set feed_pieces [list [list 2.0 $y2 VDD_AON] [list [expr {$y2 + 2.0}] $die_height VDD_TILE]]
     }
 }
 set feed_straps 0
