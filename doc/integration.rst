@@ -13,108 +13,6 @@ edge.
 What the ports and registers do is given in "Mondulkiro-MXU interface", and
 how the cluster is built in "Mondulkiro-MXU specification".
 
-Hand-off views
---------------
-
-The flow of each level runs in ORFS under ``build/orfs/LEVEL``, and the views
-are left in its results folder, ``build/orfs/LEVEL/results/asap7/LEVEL/base``
-(LEVEL is ``mxu_cluster`` or ``mxu_tile``). Constraints and power intent are
-kept in the source tree.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - cluster
-     - tile
-   * - GDS
-     - ``6_final.gds``
-     - ``6_final.gds``
-   * - netlist
-     - ``6_final.v``
-     - ``6_final.v``
-   * - LEF abstract
-     - not written by the Makefile yet
-     - ``mxu_tile.lef`` (``make tile-abstract``)
-   * - Liberty
-     - not written by the Makefile yet
-     - ``mxu_tile_slow.lib``, ``mxu_tile_fast.lib`` (``make tile-abstract``)
-   * - SPEF
-     - ``6_final.spef``
-     - ``6_final.spef``
-   * - SDC
-     - ``constraints/mxu_cluster.func.sdc``,
-       ``constraints/mxu_cluster.shift.sdc``
-     - ``constraints/mxu_tile.func.sdc``,
-       ``constraints/mxu_tile.shift.sdc``
-   * - UPF
-     - ``flow/mxu_cluster.upf``
-     - covered by the cluster's
-
-The ``6_final.sdc`` that ORFS writes next to the netlist is the flow's working
-copy of the functional constraints. Integration should take the two files
-per mode from ``constraints/``. The SRAM macro has only a typical Liberty
-view, so every timing view of either level rests on a derated typical model,
-and its figures for paths through the macros are estimates.
-
-The UPF has two domains. PD_TILE holds the eight tile instances and PD_AON
-the rest. The clamps are ordinary AND2 cells in the RTL, so the UPF records
-them as the isolation of the tile outputs and asks for no new cell. Both
-rails run at 0.7 V, so there are no level shifters.
-
-Rail controller
----------------
-
-The rail handshake is asynchronous to both clocks, and ``rail_good`` is
-synchronized inside the cluster. The chip's rail controller keeps one
-handshake with every cluster:
-
-* it raises a cluster's ``rail_good`` once VDD_TILE is within its limits
-  after that cluster's ``rail_req`` has risen,
-* it returns ``rail_good`` low after ``rail_req`` has fallen, even when
-  VDD_TILE stays up because other clusters still request it,
-* it keeps VDD_TILE up while any cluster's ``rail_req`` is high, and may turn
-  it off once no cluster requests it.
-
-So ``rail_good`` acknowledges this cluster's own ``rail_req`` and is not a
-power-good of the shared rail. A ``rail_good`` that falls while the tiles
-are powering up or on is taken as a rail fault: the cluster clamps its tiles
-and powers down. The cluster raises ``rail_req`` only after it has seen ``rail_good``
-low, and it needs no bound on the controller's delays. Microsecond delays are
-normal, and the testbench's regulator model uses 1.0 to 1.4 us.
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - functional
-     - scan shift
-     - domain
-   * - ``clk_core``
-     - 1.111 ns (900 MHz), locked to the HBM3E data rate
-     - 10 ns
-     - streams, tiles, rail sequencer, core registers
-   * - ``clk_fab``
-     - 2.5 ns (400 MHz), asynchronous to ``clk_core``
-     - 10 ns
-     - AHB-Lite register port
-
-Both clocks enter at the south edge. The cluster's ``clk_core`` tree is
-balanced to the tiles' insertion delay, and the port budgets count from the
-mean clock arrival at the cluster's port registers.
-
-Each domain has its own reset, active low, asserted asynchronously and
-released through a synchronizer in the cluster. The two can be applied
-alone. A ``rst_core_n`` alone powers the tiles down through the rail
-handshake and loses the weights, so software must power up, reload the
-weights and enable run again. A ``rst_fab_n`` alone resets only the register
-port and leaves the streams, the tiles and the rail as they are. The details,
-and how transfers around each reset are served, are in "Mondulkiro-MXU
-interface", "Clocks and resets" and "Register port".
-
 Pins
 ----
 
@@ -143,25 +41,104 @@ leaves one, and the port delays are those of the specification, "Port
 budgets". The pin order inside each group comes from the flow's pin script
 and is fixed in the LEF abstract.
 
+Clocks and port timing
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - domain
+   * - ``clk_core``
+     - 1.111 ns (900 MHz), locked to the HBM3E data rate
+     - 10 ns
+     - streams, tiles, rail sequencer, core registers
+   * - ``clk_fab``
+     - 2.5 ns (400 MHz), asynchronous to ``clk_core``
+     - 10 ns
+     - AHB-Lite register port
+
+Both clocks enter at the south edge. The cluster's ``clk_core`` tree is
+balanced to the tiles' insertion delay, so the top's registers and the
+tiles' registers see a clock edge at about the same time. The port budgets
+of the specification ("Port budgets") count from the mean clock arrival at
+the cluster's registers, which is the insertion delay below.
+
+.. list-table:: Mean clock arrival at the cluster's registers (run cluster_006, sign-off)
+   :header-rows: 1
+
+   * - clock
+     - slow (SS, 0.63 V, 100 C)
+     - typical
+     - fast
+   * - ``clk_core``
+     - 645.3 ps
+     - 500.4 ps
+     - 418.0 ps
+   * - ``clk_fab``
+     - 71.0 ps
+     - 53.4 ps
+     - 43.8 ps
+
+Every register on a port path is within 39.3 ps of that mean (run
+cluster_006).
+
+An input delay is counted from the clock edge at the cluster's registers.
+For example, take a ``clk_core`` edge that enters the ``clk_core`` pin at
+time 0 at the slow corner. It reaches the cluster's registers at 645.3 ps.
+An activation beat launched by that edge on the chip's side may reach its
+pin as late as 645.3 + 450 = 1,095 ps, and the next edge captures it at the
+registers at 1,756 ps. The minimum delays are 0, so the beat must not reach
+the pin before 645.3 ps. The chip therefore clocks its registers on the
+other side of each interface with about the cluster's insertion delay, as
+the cluster does for its tiles. The cluster's Liberty views carry the
+insertion delay in their arcs, so chip-level timing with them needs no
+further adjustment.
+
 Outline and bumps
 -----------------
 
-Clusters abut on a 700 x 400 um step. The outline is 14 bump columns wide,
-an even count, so the cluster's bump pattern continues into its neighbour
-and clusters repeat on the chip's bump map without a seam. The bump rows on
-the north and south outlines are shared with the clusters above and below.
-The map itself (which bump carries VDD_TILE, VDD_AON or VSS) is given in the
-specification, "Bumps". The cluster's M8 and M9 mesh of the three nets lies
-directly under the bumps, and each bump connects straight down to it.
+Clusters abut on a 700 x 400 um step. Bumps are on a 50 um pitch, in 14
+columns at x = 25 + 50i um (i = 0 to 13) and 9 rows at y = 50j um
+(j = 0 to 8), counted from the cluster's south-west corner. The rows at
+y = 0 and y = 400 um lie on the outline and are shared with the clusters to
+the south and north. A bump carries a supply where i + j is odd and VSS
+where it is even, so every supply bump has VSS bumps on its four sides. The
+supply is VDD_AON in the spine row (j = 4) and VDD_TILE in every other row.
+The bump at (225, 200) um falls on a VSS site and belongs to the monitor.
+For example, the bump at (75, 50) um (i = 1, j = 1) is VSS, and its
+neighbours at (25, 50) and (75, 0) um carry VDD_TILE.
+
+The map continues across every seam. The 14 columns are an even count, so
+column 0 of the eastern neighbour (i = 14 counted from this cluster) has the
+parity that the checkerboard needs, and the 8 row pitches are an even
+count, so a shared row is the same in both clusters. On the chip the
+VDD_AON rows therefore fall every 400 um, at y = 200 + 400k um, and every
+other row is VDD_TILE.
+
+Under the bumps lies an M8 and M9 mesh of the three nets (``pdn.tcl`` of the
+cluster's flow). Straps 1.6 um wide run every 5 um in both directions,
+supply at 2.5 + 10k um and VSS at 7.5 + 10k um, east-west on M8 and
+north-south on M9. Each bump connects straight down to the straps under its
+pad. The step is a multiple of 10 um both ways, so the straps of two
+neighbours line up at the seam, and every strap that reaches the outline
+carries the same net at the opposite edge. On the floorplan of run
+cluster_006, 70 VDD_TILE and 70 VSS M9 straps end on both the north and the
+south edge, and 34 VDD_TILE, 6 VDD_AON and 40 VSS M8 straps on both the west
+and the east edge. Abutted clusters therefore join like nets only.
 
 Monitor keep-out
 ----------------
 
 A 30 x 30 um keep-out in the spine, centred at (225, 200) um, is left for the
 chip's process and thermal monitor. The cluster places no cell there and
-routes nothing below M8 across it. The bump above it is the monitor's and
-not one of the cluster's VSS bumps. The chip places the monitor inside the
-keep-out and connects it to that bump.
+routes nothing below M8 across it, and the project's keep-out measure found
+no cell, signal wire or supply shape below M8 inside it on the routed
+cluster of run cluster_006. The bump above it is the monitor's and not one
+of the cluster's VSS bumps. The chip places the monitor inside the keep-out
+and connects it to that bump.
 
 IR drop
 -------
@@ -173,30 +150,225 @@ cluster grid (the derivation is in the specification, "IR-drop budget"). The
 drop in the chip's package and bumps is therefore not part of the cluster's
 budget and must be held separately by the chip.
 
+Rail controller
+---------------
+
+The rail handshake is asynchronous to both clocks, and ``rail_good`` is
+synchronized inside the cluster. The chip's rail controller keeps one
+handshake with every cluster:
+
+* it raises a cluster's ``rail_good`` once VDD_TILE is within its limits
+  after that cluster's ``rail_req`` has risen,
+* it returns ``rail_good`` low after ``rail_req`` has fallen, even when
+  VDD_TILE stays up because other clusters still request it,
+* it keeps VDD_TILE up while any cluster's ``rail_req`` is high, and may turn
+  it off once no cluster requests it.
+
+So ``rail_good`` acknowledges this cluster's own ``rail_req`` and is not a
+power-good of the shared rail. The cluster raises ``rail_req`` only after it
+has seen ``rail_good`` low, and it needs no bound on the controller's
+delays. Microsecond delays are normal, and the testbench's regulator model
+uses 1.0 to 1.4 us.
+
+Power-up and power-down
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Software powers the tiles up by writing ``power_on`` in ``CTRL``. The
+sequencer then:
+
+#. waits until it has seen ``rail_good`` low, and raises ``rail_req``,
+#. waits for ``rail_good``,
+#. runs the tile clocks for 16 cycles with the tile reset asserted,
+#. releases the tile reset, and a cycle later the clamps.
+
+``STATUS.tiles_on`` is then set. The weights were lost with the rail, so
+software loads them through the weight stream, sets ``run_enable`` and
+starts the activation stream with a pass's first beat.
+
+Writing ``power_on`` as 0 powers the tiles down. The sequencer closes the
+clamps, clears the valid bits of the top's stream pipelines, stops the tile
+clocks, asserts the tile reset, drops ``rail_req`` and waits for
+``rail_good`` low. A pass in flight is abandoned and ``EVENTS.abandoned``
+records it.
+
+If ``rail_good`` falls while the tiles are powering up or on, the cluster
+takes it as a rail fault. It closes the clamps at the third or fourth
+``clk_core`` edge after the fall, powers down and sets
+``EVENTS.rail_fault``. To keep the tile outputs clamped while the rail
+collapses, a controller that must take VDD_TILE away from a cluster that
+still requests it should lower ``rail_good`` at least four ``clk_core``
+cycles (4.44 ns) before VDD_TILE leaves its limits.
+
+The cycle-level rules are in "Mondulkiro-MXU interface", "Rail handshake"
+and "Quiet ports".
+
+Resets
+------
+
+Each domain has its own reset, active low, asserted asynchronously and
+released through a synchronizer in the cluster. The two can be applied
+alone:
+
+* ``rst_core_n`` alone closes the clamps and drops ``rail_req`` as soon as
+  it is asserted, and the sequencer ends in its off state. The tiles lose
+  their weights, and the rail controller sees an ordinary power-down
+  request. After the reset software must power the tiles up, reload the
+  weights and enable run again. ``act_ready``, ``wgt_ready`` and
+  ``res_valid`` stay low until then.
+* ``rst_fab_n`` alone resets only the register port and the fabric side of
+  the crossings. The streams, the tiles and the rail go on as they are, a
+  command in flight is applied whole or dropped whole, and
+  ``ahb_hreadyout`` is low until the port has left reset.
+
+How transfers around each reset are served is given in "Mondulkiro-MXU
+interface", "Clocks and resets" and "Register port".
+
 Scan and test mode
 ------------------
 
 The cluster has ten scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``.
-Chains 0 to 7 each run through the four chains of tile 0 to 7, chain 8 holds
-the top's ``clk_core`` flops and chain 9 its ``clk_fab`` flops, so no chain
-mixes the two clocks. Both clocks shift at 10 ns, with ``test_mode`` and
-``scan_en`` high. The chains are stitched by the flow after placement, and
-their lengths are set there.
+A chain never mixes the two clocks, and every chain shifts at 10 ns with
+``test_mode`` and ``scan_en`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - contents
+   * - 0 to 7
+     - ``clk_core``, through tile n's clock-stop gate
+     - 4,778 each
+     - the four chains of tile n (1,195, 1,195, 1,194 and 1,194 flops) in
+       turn, joined through the tile's clamps
+   * - 8
+     - ``clk_core``
+     - 3,119
+     - the top's core-domain flops
+   * - 9
+     - ``clk_fab``
+     - 86
+     - the top's fabric-domain flops
+
+The tile chains are stitched by the tile's flow (run tile_008) and chains 8
+and 9 by the top's (run cluster_006), each by placement. The lengths are
+those of the two runs' scan chain reports. A full load takes 4,778 shift
+cycles, 47.8 us at 10 ns. The scan flops have only an inverted output, so
+every chain inverts at each flop, and the patterns must allow for it. No
+chain ends on the first stage of a synchronizer.
 
 With ``test_mode`` high the resets come straight from their pins, the clamps
 pass, the sequencer keeps its state and ``rail_req`` is held high. The
 controller should answer that request as usual, because the tiles need
 VDD_TILE for scan and the sequencer does not look at ``rail_good`` in test
-mode. ``test_mode`` must be low in functional operation.
+mode. ``test_mode`` must be low in functional operation. How test mode is
+entered is given in "Mondulkiro-MXU interface", "Test".
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels into
+``build/handoff/mxu_tile/`` and ``build/handoff/mxu_cluster/``, and
+``make handoff-check`` then reads them back: the LEF, the Liberty views and
+the netlists of each level must agree on every port, each Liberty view must
+time in a session of its own, and the UPF is read against the cluster's
+final netlist. Every view comes from the level's routed database
+(``6_final``) or from the sign-off command's run on that database. Apart
+from the cluster's LEF and Liberty, ``make handoff`` only collects what the
+targets in the table have built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files (LEVEL is ``mxu_tile`` or ``mxu_cluster``)
+     - built by
+     - rests on
+   * - GDS
+     - ``LEVEL.gds``
+     - ``make tile-final``, ``make cluster-final`` (``make cluster-eco``
+       after a timing ECO)
+     - the routed database; the cluster's GDS has the eight tiles' GDS
+       merged
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - ``make tile-abstract``; the cluster's in ``make handoff``
+     - the routed database
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - ``make tile-abstract``; the cluster's in ``make handoff``, each
+       corner in a session of its own
+     - the routed database with, for the cluster, the sign-off parasitics of
+       that corner and the tile's Liberty views, and for the tile the
+       flow's extracted parasitics
+   * - netlist
+     - ``LEVEL.v``, and ``LEVEL.pg.v`` with supply pins
+     - the sign-off command (``make signoff``)
+     - the routed database
+   * - SPEF
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the sign-off command (``make signoff``)
+     - the routed database, extracted at each corner
+   * - SDC
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - copied by ``make handoff``
+     - ``constraints/``, one file per mode
+   * - UPF
+     - ``mxu_cluster.upf`` (cluster only)
+     - copied by ``make handoff``
+     - ``flow/mxu_cluster.upf``
+   * - IR-drop reports
+     - ``VDD_TILE.rpt``, ``VDD_AON.rpt`` (cluster only)
+     - ``make ir-maps``
+     - the drops of both levels' sign-off runs, added over the cluster at
+       1.25 times the workload's power
+
+``make handoff`` stops, and copies nothing for that level, when a sign-off
+netlist or SPEF is older than the routed database, when the tile's LEF or
+Liberty was not written from ``6_final`` or is older than it, or when an IR
+report is missing. The ``6_final.sdc`` that the flow writes next to the
+database is its working copy of the functional constraints and is not
+handed off.
+
+The SDC files count the port delays from the mean clock arrival at the
+registers (see "Clocks and port timing"). They take that reference from
+the sign-off command's ``sdc.tcl``, so a chip flow that reads them needs
+that file, or must replace each ``at_mean_arrival`` reference with the
+latency given there.
+
+The UPF has two domains. PD_TILE holds the eight tile instances and PD_AON
+the rest. The clamps are ordinary AND2 cells in the RTL, so the UPF records
+them as the isolation of the tile outputs and asks for no new cell. Both
+rails run at 0.7 V, so there are no level shifters.
+
+SRAM model
+~~~~~~~~~~
+
+The SRAM macro has only a typical Liberty view. Its arcs are used at every
+corner with a 10% derate, so these figures are estimates:
+
+* the timing of paths into and out of the banks. In the sign-off timing of
+  the routed tile of run tile_008, the worst setup slack into a bank is
+  430 ps and out of a bank 671 ps at the slow corner, and the worst hold
+  slack into a bank is 19.2 ps at the fast corner. The tile's worst paths
+  (+23.6 ps setup, +9.0 ps hold) pass through no bank.
+* the banks' power. Each bank counts its typical Liberty power (2.46 to
+  2.57 mW on the workload in run tile_008) plus a fixed amount, so that each
+  counts at least 5 mW as the specification asks. The banks are about
+  20 mW of the tile's 26.2 mW (run tile_008) and about 160 mW of the
+  cluster's 222.8 mW (run cluster_006), and the IR-drop figures of both
+  levels rest on this power.
+
+Every tile port is registered, so no arc of the tile's Liberty views, and
+no path that the cluster's views describe, passes through a bank.
 
 Sign-off status
 ---------------
 
-Sign-off has not yet been run at either level, and the design is not signed
-off. So far the reference model's tests and the testbench's eleven runs
-pass on the RTL, and the workload run measures 256 products per cycle. The
-flows of both levels have reached placement. Nothing has been routed, so the
-GDS, final netlists and SPEF in the table above do not exist yet, and no
-timing, power, IR-drop, DRC or LVS figure of a routed level is available.
-The gate-level simulations, the power-cycle simulation of the final
-netlists and the scan shift and capture simulation have not been run.
+The tile is signed off: the sign-off command gave SIGNOFF PASS in both
+modes on the routed tile of run tile_008. The top was routed to GDS with the
+tiles merged in run cluster_006, and its sign-off run failed on the items
+listed in the README's open items, so the cluster is not signed off. The
+top is being rebuilt, and the cluster's views and the figures of run
+cluster_006 in these notes will be replaced by those of its final run.

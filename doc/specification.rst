@@ -725,6 +725,12 @@ tile clock-stop gates take their test enable from ``test_mode``, so the tiles
 get their clock in capture as well as in shift. Every other clock gate, in the
 top and in the tiles, takes its test enable from ``scan_en``.
 
+The tiles' registers clear only on a clock edge. Test mode is therefore
+entered with ``rst_core_n`` asserted, and the tester holds it for at least
+16 core clock cycles with ``test_mode`` high, as the sequencer does on
+power-up. A tile that the sequencer never powered up would otherwise run,
+with its clamps open, from whatever state its flops powered up in.
+
 Each tile has four scan chains. The cluster has ten: chains 0 to 7 each run
 through the four chains of tile 0 to 7 in turn, chain 8 holds the top's
 ``clk_core`` flops and chain 9 its ``clk_fab`` flops. A chain never mixes the
@@ -741,8 +747,43 @@ lane has 8 multipliers, the tile reads one bank a cycle, the lanes read by
 column quarters in the same interleaved order, a block product leaves each
 lane every four cycles and a pass takes 1024 cycles (128 products a cycle for
 the cluster). P = 48 would split a 32-element block into uneven lane steps and
-is not supported. The design is planned at 32, and the first synthesis at 32
-decides whether it stays there.
+is not supported.
+
+The plan estimated 26,000 cells for a tile and 14,000 for the top, about
+222,000 for the cluster. Synthesis at P = 32 gives more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized at P = 32
+     - run
+   * - tile
+     - 26,000
+     - 33,176
+     - tile_008
+   * - top, tiles aside
+     - 14,000
+     - 17,117
+     - cluster_006
+   * - cluster, 8 x tile + top
+     - 222,000
+     - 282,525 (about 282,500)
+     -
+
+The tile's figure is the ``synth_cells`` of run tile_008's sign-off record,
+and its synthesis report counts 33,180 cells with the four SRAM macros. The
+top's figure is the ``synth_cells`` of run cluster_006's sign-off run, and
+its synthesis report counts 17,125 with the eight tile instances. Both stay
+under the specification's ceilings of twice the planned counts (52,000 and
+28,000 cells), and the tile's outline was computed from its routed area at
+this size (see "Floorplan").
+
+P stays at 32. The requirements set the cluster's throughput at 256
+products a cycle, each tile's read at two banks a cycle and each tile's
+arithmetic at 32 products a cycle, and all three hold only at P = 32. P = 16
+would halve each of them, and the cluster would miss its throughput.
 
 Throughput
 ----------
@@ -873,8 +914,10 @@ inside the tile and 1.8% in the cluster grid.
 The peak workload runs every tile at full rate on random data, alternating
 forward and transposed passes. Each SRAM counts 5 mW (the macro's Liberty
 gives about 2.5 mW at 900 MHz and the limits add the rest), which is 160 mW
-for 32 macros. The logic adds about 90 mW (estimate, 222,000 cells), for about
-250 mW in all, of which about 240 mW is on VDD_TILE. At 1.25 times that and
+for 32 macros. The logic adds about 90 mW (estimated for the plan's 222,000
+cells), for about 250 mW in all, of which about 240 mW is on VDD_TILE. The
+routed cluster of run cluster_006 measured 222.8 mW on the workload, with
+the tiles counted from their own runs. At 1.25 times the estimate and
 0.7 V, each of the 49 VDD_TILE bumps carries about 9 mA, and the M8 and M9
 straps are sized for 12 mA. That is about 0.9 W/mm2 over the cluster and
 1.4 W/mm2 over the tiles (estimates). A single
@@ -944,14 +987,22 @@ outputs leave a register there, so most of each budget below is wire.
      - 1.19 ns
 
 The tile's ports are registered on both sides of the boundary. The tile is
-constrained with 650 ps input delays and 700 ps output delays against
-``clk_core``, which leaves 431 ps inside the tile from an input pin to its
-port register and 381 ps from its clock pin to an output pin. Flat timing
-across both levels checks the sum.
+constrained with 700 ps input and output delays against ``clk_core``,
+counted from the mean clock arrival at the tile's registers. The top's
+register, its spine wiring and repeaters (and, on outputs, the clamp) get
+those 700 ps, and the tile keeps 411 ps. After the 30 ps setup uncertainty
+that leaves 381 ps inside the tile, both from an input pin to its port
+register and from its clock pin to an output pin. The tile was signed off
+with these delays (run tile_008), and flat timing across both levels checks
+the sum.
 
-Scan ports have 2 ns input and output delays in the shift mode. The shift
-mode sets ``scan_en`` and ``test_mode`` to 1, and the functional mode sets
-both to 0.
+In the shift mode every port of the cluster has 4 ns input and output
+delays, because the tester drives and samples at 40% of the 10 ns period,
+and every port of the tile has 6.3 ns, the functional split scaled to the
+period. In the functional mode the cluster's scan ports keep a bound of
+100 ps, only so that they stay constrained, because nothing drives or
+samples them there. The shift mode sets ``scan_en`` and ``test_mode`` to 1,
+and the functional mode sets both to 0.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -1015,6 +1066,15 @@ before it each came from a run:
        the gates (run cluster_005) came from the register tree's spread,
        which the flow now balances; the enables stay, so that the top's
        register tree has no gated branch.
+   * - After the freeze: the sequencer's state, ``tiles_on``, the tiles'
+       clock enable and ``tile_reset_n`` are reset asynchronously by the
+       core reset.
+     - Gate-level simulation of run cluster_006 (sign-off ``gatesim``, 0 of
+       22 runs): from random or all-ones starts the tiles left reset at the
+       first clock edge, because these registers cleared only on an edge,
+       and a tile then popped an empty result buffer. The RTL bench shows
+       the same fault from a random start (``scripts/sim/random_start.sh``:
+       11 of 44 runs pass on the frozen RTL).
 
 From the freeze on, an RTL change needs a reason from a report, a review or
 a failing test, and is added to this table. Coverage of the RTL (90% of

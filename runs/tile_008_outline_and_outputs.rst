@@ -128,3 +128,92 @@ pending row), and the next full run gave::
 The views for the top were written from ``6_final`` with one corner a
 session. The view's clock tree path at the slow corner is 205 to 254 ps,
 against 228 to 348 ps in the view written after the tree.
+
+Hold buffers
+------------
+
+The routed database of run 008 has 4,748 hold buffers, 11.9% of its 39,786
+cells (taps, fillers and decaps aside). The tree stage's repair inserted
+4,562 and the repair after global routing 186 more::
+
+   4_1_cts.log:  [INFO RSZ-0032] Inserted 4562 hold buffers.
+   5_1_grt.log:  [INFO RSZ-0032] Inserted 186 hold buffers.
+
+The resizer names them ``holdN``, and the BUFx2 cells of that name in the
+databases after the tree and after global routing match these two counts.
+``scripts/measure/hold_buffers.tcl`` follows each buffer's fanout through
+buffers and inverters to the pins it delays, and puts it in the first of
+these classes that one of those pins fits: a bank input, a clock-gate
+enable, an output port, a scan input (SI). A buffer with none of those loads
+goes by what drives it: an input port, a bank output, or else other. The
+classes come from the netlist, so they are the same at both corners. For
+the worst hold path through each buffer the script also takes the capture
+clock minus the launch clock, whose mean is given per class (for an input
+port the launch is the mean clock arrival, from which the port budgets
+count)::
+
+   env MEASURE_ODB=build/orfs/mxu_tile/results/asap7/mxu_tile/base/6_final.odb \
+       MEASURE_CORNER=fast openroad -exit -no_init -threads 2 scripts/measure/hold_buffers.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - buffers
+     - pins served
+     - capture minus launch, fast / slow
+   * - scan input (SI)
+     - 3,279 (69.1%)
+     - 3,272 SI pins
+     - -7.4 / -16.7 ps
+   * - from an input port
+     - 1,006 (21.2%)
+     - 334 register pins
+     - +19.9 / +34.6 ps
+   * - into a bank input
+     - 377 (7.9%)
+     - 508 bank pins
+     - +10.0 / -10.1 ps
+   * - clock-gate enable
+     - 4 (0.1%)
+     - 2 enable pins
+     - +33.2 / +52.6 ps
+   * - other register inputs
+     - 82 (1.7%)
+     - 310 register pins
+     - -1.7 / -8.5 ps
+
+No buffer feeds an output port or starts at a bank output. 420 buffers have
+loads of more than one kind: 276 of them reach a bank input and count
+there, 140 reach a scan input and a data pin and count as scan, and 4 reach
+a clock-gate enable.
+
+Scan paths are most of it. Each SI pin is wired straight from the previous
+flop's output, so the path is one clock-to-output and a short wire, which
+at the fast corner is less than the 10 ps hold uncertainty, the flow's
+15 ps margin and the flop's hold time together. The capture clock is on
+average earlier than the launch clock, so skew does not cause these. 3,272
+of the tile's 4,778 SI pins have a buffer. The 82 other buffers are the
+same case without scan: 53 of them sit between the pair register and the
+strip buffer, which are joined flop to flop.
+
+Input ports are budgeted from the tree's mean arrival with a minimum delay
+of 0, but the port registers are clocked behind the port clock gates, on
+average 19.9 ps after the mean at the fast corner and 34.6 ps at the slow
+one. Each input path needs that much delay plus the uncertainty and the
+margin, which takes about three buffers for each register pin.
+
+The banks' typical Liberty view asks 50 ps of hold at every input, against
+a few picoseconds for a flop, and at the fast corner the banks' clock
+arrives on average 10 ps after the registers that feed them (their clock
+pins are 26 to 39 ps after the registers' mean). The bank inputs therefore
+need the most delay of any class, and the count rests on the SRAM's
+typical-only model. At the slow corner the registers that feed the banks
+are clocked later than the banks, so the fast corner sets these buffers.
+
+What the classes do not show is which corner's violation inserted each
+buffer, since the flow repaired hold with both corners loaded. The script
+fails when it finds no hold buffer or a buffer on no timed hold path: on
+the placed database (``3_place.odb``) it ends in ``FAIL measure_hold_buffers:
+no hold buffers``, and with an SDC that creates no clock in
+``FAIL measure_hold_buffers: 4748 hold buffers lie on no timed hold path``.
