@@ -22,10 +22,10 @@ VERIFY_SIM = cd $(VERIFY_ROOT) && $(PYTHON) scripts/sim/netlist_sim.py \
 	--tile-netlist $(VERIFY_TILE_NETLIST) --cluster-netlist $(VERIFY_CLUSTER_NETLIST) \
 	--tile-chains $(VERIFY_TILE_CHAINS) --cluster-chains $(VERIFY_CLUSTER_CHAINS) --out $(VERIFY_OUT)
 
-.PHONY: verify verify-scan verify-reset verify-power-cycle verify-flat-timing verify-measures verify-ir \
+.PHONY: verify verify-scan verify-reset verify-power-cycle verify-flat-timing verify-measures verify-ir verify-upf \
 	verify-placed-netlists
 
-verify: verify-reset verify-scan verify-power-cycle verify-flat-timing verify-measures verify-ir
+verify: verify-reset verify-scan verify-power-cycle verify-flat-timing verify-measures verify-ir verify-upf
 
 verify-reset:
 	$(VERIFY_SIM) reset
@@ -91,6 +91,15 @@ verify-measures:
 
 # Both levels' drops added, per rail, with the maps and reports of flow/ir.mk
 verify-ir: ir-maps
+
+# Power intent against the final layout and netlist
+verify-upf:
+	mkdir -p $(VERIFY_OUT)
+	@set -o pipefail; cd $(VERIFY_ROOT) && UPF_FILE=flow/mxu_cluster.upf UPF_ODB=$(VERIFY_CLUSTER_ODB) \
+		UPF_NETLIST=$(VERIFY_CLUSTER_NETLIST) openroad -exit -no_init scripts/upf/check_upf.tcl \
+		> $(VERIFY_OUT)/check_upf.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(VERIFY_OUT)/check_upf.log || echo "FAIL check_upf: no verdict, see $(VERIFY_OUT)/check_upf.log"; \
+	exit $$status
 
 # Netlists of the placed databases, for the simulations before sign-off has
 # written the final ones:
