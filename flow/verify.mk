@@ -40,8 +40,17 @@ verify-reset:
 verify-scan:
 	$(VERIFY_SIM) scan
 
+# Seven cases, each a simulation of its own. A bypassed clamp must fail the
+# run. This copy of the cluster netlist ties the enable of tile 0's
+# res_valid clamp high, and the run then ends in FAIL verify_power_cycle
+# with a clamp output that is not low while clamped:
+#   perl -0pe 's/(g_tile\[0\]\.u_tile_clamp\.g_bit\[1\]\.u_clamp\s+\(\.A\([^)]*\)\s*,\s*\.B\()[^)]*/${1}1\x27b1/' \
+#     build/signoff/mxu_cluster/layout/final.v > build/verify/netlist/mxu_cluster_bad_clamp.v
+#   make verify-power-cycle VERIFY_CLUSTER_NETLIST=build/verify/netlist/mxu_cluster_bad_clamp.v
+VERIFY_SIM_JOBS ?= 7
+
 verify-power-cycle:
-	$(VERIFY_SIM) power-cycle
+	$(VERIFY_SIM) power-cycle --jobs $(VERIFY_SIM_JOBS)
 
 # One session for each mode and corner; every session runs, and any failure
 # fails the target. A late path must fail it. This copy of the cluster
@@ -67,7 +76,8 @@ verify-flat-timing:
 			sta -no_init -no_splash -exit -threads $(VERIFY_THREADS) scripts/sta/flat_timing.tcl \
 				> $(VERIFY_OUT)/flat_timing/$${mode}_$$corner.log 2>&1; \
 			status=$$?; \
-			grep -E '^(flat|PASS|FAIL)' $(VERIFY_OUT)/flat_timing/$${mode}_$$corner.log \
+			grep -E '^(flat|PASS|FAIL)' $(VERIFY_OUT)/flat_timing/$${mode}_$$corner.log; \
+			grep -qE '^(PASS|FAIL) verify_flat_timing' $(VERIFY_OUT)/flat_timing/$${mode}_$$corner.log \
 				|| echo "FAIL verify_flat_timing $$mode $$corner: no verdict (exit $$status)"; \
 			if [ $$status -ne 0 ]; then failed=1; fi; \
 		done; \

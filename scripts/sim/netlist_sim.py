@@ -2,7 +2,9 @@
 """Netlist simulations of the cluster: reset, scan and power cycle."""
 
 import argparse
+import concurrent.futures
 import pathlib
+import re
 import subprocess
 import sys
 import time
@@ -158,8 +160,67 @@ def scan(args, out):
     return good
 
 
+# Cases of the power-cycle bench, each run as its own simulation
+POWER_CYCLE_CASES = ("phase4_stream_reload", "phase5_idle", "phase2_held", "held_results", "pending_beat",
+                     "register_command", "rail_fault")
+MERGE_VALID = re.compile(r"^\s*((?:DFF|SDF)\w*)\s+(\\g_merge\[(\d)\]\.u_result_merge\.word_valid\S*)\s*\(", re.M)
+TILE_INPUT = re.compile(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
+
+
+def cycle_probes(args, path):
+    """Merge-stage valid flops and the tile inputs, for the power-cycle bench."""
+    cluster = pathlib.Path(args.cluster_netlist).read_text()
+    merge = {int(column): name for _, name, column in MERGE_VALID.findall(cluster)}
+    if sorted(merge) != [0, 1, 2, 3]:
+        print(f"FAIL power cycle probes: merge-stage valid flops {sorted(merge)} in {args.cluster_netlist}")
+        return False
+    tile_text = pathlib.Path(args.tile_netlist).read_text()
+    header = tile_text[:tile_text.find(" wire ")]
+    inputs = [name for _, _, name in TILE_INPUT.findall(header) if name not in ("clk_core", "rst_n")]
+    if "act_valid" not in inputs or "wgt_valid" not in inputs:
+        print(f"FAIL power cycle probes: tile inputs {inputs} in {args.tile_netlist}")
+        return False
+    # a flop output is QN, and an escaped name needs its closing space
+    valid = ", ".join(f"dut.{merge[column]} .QN" for column in range(3, -1, -1))
+    ports = ",\n    ".join(f"dut.\\g_tile[{tile}].u_tile .{port}" for tile in range(8) for port in inputs)
+    path.write_text(f"wire [3:0] probe_merge_valid = ~{{{valid}}};\n"
+                    f"wire probe_tile_inputs = |{{\n    {ports}}};\n")
+    return True
+
+
+def power_cycle_case(image, name, out, timeout):
+    """Runs one case; it passes only on its own PASS line, with no FAIL line and a clean exit."""
+    log = out / f"{name}.log"
+    start = time.time()
+    with open(log, "w") as stream:
+        try:
+            code = subprocess.run(["stdbuf", "-oL", "vvp", "-n", str(image), f"+case={name}"], cwd=ROOT,
+                                  stdout=stream, stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            code = None
+    seconds = time.time() - start
+    lines = log.read_text().splitlines()
+    failures = [line for line in lines if line.startswith(("FAIL", "VVP ERROR"))]
+    passed = any(line.startswith(f"PASS power cycle {name}:") for line in lines)
+    if code is None:
+        reason = f"no verdict after {timeout} s"
+    elif code != 0:
+        reason = f"simulator exit {code}"
+    elif failures:
+        reason = failures[0]
+    elif not passed:
+        reason = "no verdict"
+    else:
+        return True, f"PASS power_cycle {name}: {seconds / 60:.1f} min, log {log}"
+    return False, f"FAIL power_cycle {name}: {reason} ({seconds / 60:.1f} min, log {log})"
+
+
 def power_cycle(args, out):
     need(args.cluster_netlist, args.tile_netlist, RAIL, SRAM)
+    unknown = [name for name in args.cases if name not in POWER_CYCLE_CASES]
+    if unknown:
+        print(f"FAIL unknown power-cycle cases {unknown}; cases are {', '.join(POWER_CYCLE_CASES)}")
+        return False
     cells = cell_models(out)
     probes = out / "probes.svh"
     code, _ = run([sys.executable, str(SCRIPTS / "netlist_probes.py"), str(args.cluster_netlist),
@@ -167,8 +228,29 @@ def power_cycle(args, out):
     if code:
         print((out / "probes.log").read_text())
         return False
+    if not cycle_probes(args, out / "cycle_probes.svh"):
+        return False
+
+    image = out / "power_cycle.vvp"
     sources = [RAIL, BENCHES / "mxu_power_cycle_tb.sv", SRAM, args.cluster_netlist, args.tile_netlist, cells]
-    return simulate("power_cycle", "mxu_power_cycle_tb", sources, out, [f"+phases={args.phases}"], [out])
+    command = ["iverilog", "-g2012", "-o", str(image), "-s", "mxu_power_cycle_tb", f"-I{BENCHES}", f"-I{out}"]
+    code, compile_seconds = run(command + [str(source) for source in sources], out / "compile.log")
+    errors = [line for line in (out / "compile.log").read_text().splitlines()
+              if "error" in line.lower() or "syntax" in line.lower()]
+    if code or errors:
+        print(f"FAIL power_cycle: compilation failed, see {out / 'compile.log'}")
+        print("\n".join(errors[:10]))
+        return False
+    print(f"power_cycle: compiled in {compile_seconds:.0f} s, {len(args.cases)} cases, {args.jobs} at a time")
+
+    good = True
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        runs = [pool.submit(power_cycle_case, image, name, out, args.timeout) for name in args.cases]
+        for finished in concurrent.futures.as_completed(runs):
+            passed, line = finished.result()
+            print(line, flush=True)
+            good &= passed
+    return good
 
 
 def main():
@@ -178,7 +260,9 @@ def main():
     parser.add_argument("--cluster-netlist", type=pathlib.Path, default=DEFAULTS["cluster_netlist"])
     parser.add_argument("--tile-chains", type=pathlib.Path, default=DEFAULTS["tile_chains"])
     parser.add_argument("--cluster-chains", type=pathlib.Path, default=DEFAULTS["cluster_chains"])
-    parser.add_argument("--phases", type=int, default=3, help="clamps in mid-pass (power cycle)")
+    parser.add_argument("--cases", nargs="+", default=list(POWER_CYCLE_CASES), help="power-cycle cases to run")
+    parser.add_argument("--jobs", type=int, default=4, help="power-cycle cases simulated at once")
+    parser.add_argument("--timeout", type=int, default=7200, help="seconds for one power-cycle case")
     parser.add_argument("--levels", nargs="+", choices=["tile", "cluster"], default=["tile", "cluster"],
                         help="levels whose chains are shifted (scan)")
     parser.add_argument("--threads", type=int, default=4, help="Verilator build jobs (scan)")
