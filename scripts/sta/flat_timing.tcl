@@ -77,18 +77,80 @@ if {$tile_spef ne "none"} {
 }
 
 # Constraints
-# The clocks are propagated through the tiles' own trees. The tile's SDC
-# derates its SRAM, which has a typical view only, by 10%; flat timing
-# reads only the top's SDC, so the derate is set here again.
+# Port budgets count from the mean clock arrival at the top's own registers,
+# as in sign-off, which reads the tiles as macros. The gates that clock the
+# tiles are disabled while the SDC is read, or the mean takes in the tiles'
+# registers and picks a reference register inside a tile, whose wider
+# early-to-late spread cost 21 ps of hold at the west inputs.
+set clock_stops {}
+foreach tile $tiles {
+    foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk_core"} continue
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend clock_stops [get_cells -of_objects $driver]
+        }
+    }
+}
+if {[llength $clock_stops] != [llength $tiles]} {
+    fail "[llength $clock_stops] cells drive the clock pins of [llength $tiles] tiles"
+}
+set_disable_timing $clock_stops
 set ::clock_tree_built 1
 read_sdc $sdc
+unset_disable_timing $clock_stops
+
+# The tile's SDC derates its SRAM, which has a typical view only, by 10%.
+# Flat timing reads only the top's SDC, so the derate is set here again.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Clock gates held open
+# An ICG whose ENA or SE is held at 1 makes its conditional CLK to GCLK arc
+# true, and OpenSTA then drops the default arc, which is the only one with a
+# rising edge. In shift mode test_mode holds the clock-stop gates open and
+# scan_en the tiles' own gates, so no register of a tile would be clocked.
+# Such a pin is set to X instead, which keeps every arc of the gate.
+set held_open {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] in {ENA SE} && [sta::pin_sim_logic_value $pin] eq "1"} {
+            lappend held_open $pin
+        }
+    }
+}
+if {[llength $held_open]} {
+    suppress_msg 1521
+    set_logic_dc $held_open
+}
+
+# Registers of the tiles
+# Every register and SRAM in the tiles takes the rising edge. A gate that
+# passes only the falling edge still leaves the clock on the pin, so the
+# rising arrival is what is checked.
+set tile_names {}
+foreach tile $tiles {
+    dict set tile_names [get_full_name $tile] 1
+}
+set unclocked 0
+set tile_registers 0
+foreach pin [all_registers -clock_pins] {
+    set path [split [get_full_name $pin] /]
+    if {[llength $path] < 3 || ![dict exists $tile_names [lindex $path 0]]} continue
+    incr tile_registers
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+        incr unclocked
+    }
+}
+if {$unclocked} {
+    fail "$unclocked of $tile_registers registers in the tiles get no rising clock edge"
+}
 
 set report [open $stem.rpt w]
 puts $report "flat timing, mode $mode, corner $corner"
 puts $report "netlists: $cluster_netlist, $tile_netlist"
 puts $report "parasitics: $cluster_spef, $tile_spef (each of [llength $tiles] tiles)"
+puts $report "clock gate pins held open and set to X: [llength $held_open]"
 
 # Totals
 set found {}
@@ -102,6 +164,26 @@ foreach {kind delay} {setup max hold min} {
     set line [format "%-5s WNS %8.1f ps  TNS %10.1f ps" $kind $worst $total]
     puts $report $line
     puts "flat $mode $corner: $line"
+}
+
+# Endpoints timed inside the tiles
+set timed 0
+set endpoints 0
+foreach pin [all_registers -data_pins] {
+    set path [split [get_full_name $pin] /]
+    if {[llength $path] < 3 || ![dict exists $tile_names [lindex $path 0]]} continue
+    incr endpoints
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        incr timed
+    }
+}
+set line "tile registers clocked $tile_registers, data pins timed $timed of $endpoints"
+puts $report $line
+puts "flat $mode $corner: $line"
+if {!$timed} {
+    close $report
+    fail "no endpoint inside the tiles is timed in mode $mode at the $corner corner"
 }
 
 # Worst endpoints anywhere
