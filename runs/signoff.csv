@@ -9,7 +9,7 @@ mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
 mxu_tile,hold_slack_ns,0.008982
 mxu_tile,period_ns,1.111
-mxu_tile,power_mw,26.2359
+mxu_tile,power_mw,26.4359
 mxu_tile,setup_slack_ns,0.023571
 mxu_tile,synth_cells,33176
 mxu_tile,timed_endpoints,20800
