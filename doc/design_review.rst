@@ -100,8 +100,12 @@ Plan review
        one cycle apart (twice with a beat pending and words held in the
        result path, once with the stream idle), then a reload, discards up to
        the next ``act_first`` and two passes bit-exact. The bench's SRAM model
-       loses its contents with the rail. The netlist simulation with the tile
-       outputs forced unknown: open, netlist power-cycle simulation.
+       loses its contents with the rail. The four-state power-cycle
+       simulation of the final netlists (``make verify-power-cycle``) forces
+       the tile outputs unknown while the rail is off, in seven cases: three
+       beat phases, result words held in the merge stages, a pending
+       activation beat, a power-down over the register port and a rail
+       fault.
    * - R6
      - A reset of one domain alone breaks a handshake.
      - A core reset drops ``rail_req`` for a few cycles, and the sequencer
