@@ -45,11 +45,18 @@ cluster-final: cluster-synth
 	$(CLUSTER_ORFS) finish
 
 # Timing ECO on the routed top: from a copy of the final database to a new
-# 6_1_fill.odb, then the flow's final report and GDS again
+# 6_1_fill.odb, then the flow's final report and GDS again. Each stage of
+# eco_timing.tcl is a session of its own with one corner loaded.
+CLUSTER_ECO_STAGES := design hold setup hold shift route
+
 cluster-eco:
 	cd $(CLUSTER_RESULTS) && cp 6_final.odb 6_0_pre_eco.odb && cp 6_final.sdc 6_0_pre_eco.sdc \
-		&& cp 6_final.spef 6_0_pre_eco.spef
-	$(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/mxu_cluster/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
+		&& cp 6_final.spef 6_0_pre_eco.spef && cp 6_0_pre_eco.odb 6_0_eco.odb && rm -f 6_0_eco_nets.txt
+	set -e; step=0; for stage in $(CLUSTER_ECO_STAGES); do \
+		step=$$((step + 1)); \
+		ECO_STAGE=$$stage $(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/mxu_cluster/eco_timing.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco_$${step}_$$stage; \
+	done
 	$(CLUSTER_ORFS) do-6_report do-gds
 
 # Paths that other steps read
