@@ -224,6 +224,37 @@ switch $stage {
         }
 
         legalise_and_record
+
+        # Nets that detailed routing left with violations are routed again
+        # with the touched ones. A net created by the route stage carries no
+        # non-default rule, which is what the trunk's wide nets need: their
+        # double-width jogs broke the rectangle-only rule on M4 and M5.
+        set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+        set drc_nets {}
+        if {[file exists $drc_report]} {
+            set channel [open $drc_report]
+            foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+                if {$name ni {VDD_AON VDD_TILE VSS}} { dict set drc_nets $name 1 }
+            }
+            close $channel
+        }
+        set channel [open $nets_file a]
+        set unknown 0
+        foreach name [dict keys $drc_nets] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                incr unknown
+                continue
+            }
+            $net setNonDefaultRule NULL
+            puts $channel $name
+        }
+        close $channel
+        if {$unknown} {
+            error "eco: $unknown nets of $drc_report are not in the database"
+        }
+        puts "eco: design: [dict size $drc_nets] nets with routing violations to route again"
+
         report_stage after
         write_db $eco_odb
     }
