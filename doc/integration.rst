@@ -123,11 +123,21 @@ cluster's flow). Straps 1.6 um wide run every 5 um in both directions,
 supply at 2.5 + 10k um and VSS at 7.5 + 10k um, east-west on M8 and
 north-south on M9. Each bump connects straight down to the straps under its
 pad. The step is a multiple of 10 um both ways, so the straps of two
-neighbours line up at the seam, and every strap that reaches the outline
-carries the same net at the opposite edge. On the floorplan of run
-cluster_006, 70 VDD_TILE and 70 VSS M9 straps end on both the north and the
-south edge, and 34 VDD_TILE, 6 VDD_AON and 40 VSS M8 straps on both the west
-and the east edge. Abutted clusters therefore join like nets only.
+neighbours line up at the seam. Within 100 um of the centre channel, the M9
+supply straps that no pad covers carry VDD_AON from the spine down to the
+south margin, to feed the cells there, and VDD_TILE above the spine. These
+12 straps stop 2 um short of the south edge, so the VDD_TILE end of the
+neighbour's strap meets nothing. Every other strap that reaches the outline
+carries the same net as the strap it meets. On the routed cluster of run
+cluster_007, 70 VSS and 44 VDD_TILE M9 straps end on both the north and the
+south edge, 28 VDD_TILE pieces of the spine's supply columns and the 12
+feed straps on one edge, and 40 VSS, 18 VDD_TILE and 6 VDD_AON M8 straps on
+both the west and the east edge, with 32 VDD_TILE pieces of rows split
+around the centre channel and the south feed on one edge each. Abutted
+clusters therefore join like nets only.
+
+The cluster's VDD_TILE port is a pin on each VDD_TILE M9 strap under each of
+its 56 pads. VDD_AON and VSS have the grid's ports.
 
 Monitor keep-out
 ----------------

@@ -36,3 +36,9 @@ cluster_006,2026-12-20,mxu_cluster,final,bb18a73,-0.030,-0.840,-0.001,0,0,3769,f
 cluster_006,2026-12-20,mxu_cluster,signoff,bb18a73,0.001,0.000,-0.010,0,0,3230,SIGNOFF FAIL: 21 checks pass (DRC and LVS among them); gatesim (tile reset at the first edge) grid (clamp supplies) ir (could not run) slack (hold -9.8 ps FF) clocks (one leaf 68.7 ps) electrical (test_mode) record; 222.8 mW
 cluster_006,2026-12-20,mxu_cluster,eco,dd63060,-0.001,-0.001,-0.004,0,-,-,make cluster-eco on a copy: test_mode tree; 190 hold buffers; 395 nets routed again in 30 minutes; --only checks: hold -4.2 ps (85 endpoints) setup -1.2 ps (1) slew 89 pins; grid structure crossings pass
 cluster_006,2026-12-20,mxu_cluster,eco-ir,dd63060,-,-,-,-,-,-,signoff --only power,ir on the ECO trial's copy: VDD_TILE passes; VDD_AON 2.35% and VSS 2.41% against the cluster's 1.8% share; combined VDD_TILE 1.75% and VDD_AON 2.93% at 1.25 times the workload's power
+tile_008,2026-12-20,mxu_tile,signoff,47682b0,0.024,0.000,0.009,0,0,5406,sign-off again on the new limits (outline goal; SRAM adder 2.55 mW) and the final bench: SIGNOFF PASS with 28 checks; power 26.4 mW; recorded
+cluster_007,2026-12-20,mxu_cluster,place,1b411ac,0.067,0.000,-,-,-,3152,RTL with the sequencer's asynchronous reset; grid with the south feed and the 1.8 um strap halo; 23 flops outside the scan chains
+cluster_007,2026-12-20,mxu_cluster,cts,1b411ac,0.002,0.000,0.010,-,-,3312,designed trunk: 48 trunk and 5 trim buffers, 120 leaf chains, 8 balance buffers; register skew 34/29/29 ps slow/typ/fast; tiles -3.0 to -0.5 ps from the register mean; 2156 hold buffers
+cluster_007,2026-12-20,mxu_cluster,grt,1b411ac,0.003,0.000,0.010,0,-,3509,global route in 1.5 minutes with no overflow; 766 hold buffers in the capped repair; 565844 um
+cluster_007,2026-12-20,mxu_cluster,route,1b411ac,-,-,-,0,9,3572,detailed route in 99 minutes and 64 iterations: 7437 markers after the first; 9 rectangle-only markers on two trunk nets with the double-width rule were left; 526178 um
+cluster_007,2026-12-20,mxu_cluster,final,1b411ac,0.022,0.000,-,0,9,3572,flow's final report +22.1 ps; GDS with the tiles merged; ECO stage next

@@ -77,7 +77,7 @@ reason = "the rail controller's acknowledge is asynchronous and enters the core 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_command_crossing.acknowledge", "u_command_crossing.request", "u_core_regs.discards[15]", "u_core_regs.discards_gray", "u_core_regs.events", "u_core_regs.power_on", "u_core_regs.run_enable", "u_core_regs.status"]
+from = ["u_command_crossing.acknowledge", "u_command_crossing.request", "u_core_regs.discards_gray", "u_core_regs.events", "u_core_regs.power_on", "u_core_regs.run_enable", "u_core_regs.status"]
 reason = "the four-phase command handshake's request and acknowledge, and the core status, event bits and Gray-coded discard count read from the fabric domain, each into a two-stage synchronizer"
 
 [[crossing]]
