@@ -252,9 +252,12 @@ foreach {column_x column_net} [trunk_branch clock_trunk_tile 1 0 $root $columns 
 }
 
 # Trunk wires
-# Double width and spacing keep the long segments' resistance and coupling
-# down once routed. The tree builder's own nets keep its default rule.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Double spacing keeps the long segments' coupling down once routed. The
+# kit forbids widths that are an even multiple of the minimum (M4.W.3,
+# M5.W.3, M6.W.3), and double-width jogs also broke the rectangle-only rule
+# that the router could not mend (run cluster_007), so the width stays the
+# default. The tree builder's own nets keep its default rule.
+create_ndr -name clock_trunk -spacing {*2}
 foreach net $::trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
