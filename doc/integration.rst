@@ -66,7 +66,7 @@ tiles' registers see a clock edge at about the same time. The port budgets
 of the specification ("Port budgets") count from the mean clock arrival at
 the cluster's registers, which is the insertion delay below.
 
-.. list-table:: Mean clock arrival at the cluster's registers (run cluster_006, sign-off)
+.. list-table:: Mean clock arrival at the cluster's registers (run cluster_007, sign-off)
    :header-rows: 1
 
    * - clock
@@ -74,24 +74,24 @@ the cluster's registers, which is the insertion delay below.
      - typical
      - fast
    * - ``clk_core``
-     - 645.3 ps
-     - 500.4 ps
-     - 418.0 ps
+     - 712.7 ps
+     - 560.0 ps
+     - 472.6 ps
    * - ``clk_fab``
-     - 71.0 ps
-     - 53.4 ps
-     - 43.8 ps
+     - 69.1 ps
+     - 51.7 ps
+     - 42.2 ps
 
-Every register on a port path is within 39.3 ps of that mean (run
-cluster_006).
+Every register on a port path is within 28.6 ps of that mean (run
+cluster_007).
 
 An input delay is counted from the clock edge at the cluster's registers.
 For example, take a ``clk_core`` edge that enters the ``clk_core`` pin at
-time 0 at the slow corner. It reaches the cluster's registers at 645.3 ps.
+time 0 at the slow corner. It reaches the cluster's registers at 712.7 ps.
 An activation beat launched by that edge on the chip's side may reach its
-pin as late as 645.3 + 450 = 1,095 ps, and the next edge captures it at the
-registers at 1,756 ps. The minimum delays are 0, so the beat must not reach
-the pin before 645.3 ps. The chip therefore clocks its registers on the
+pin as late as 712.7 + 450 = 1,163 ps, and the next edge captures it at the
+registers at 1,824 ps. The minimum delays are 0, so the beat must not reach
+the pin before 712.7 ps. The chip therefore clocks its registers on the
 other side of each interface with about the cluster's insertion delay, as
 the cluster does for its tiles. The cluster's Liberty views carry the
 insertion delay in their arcs, so chip-level timing with them needs no
@@ -146,7 +146,7 @@ A 30 x 30 um keep-out in the spine, centred at (225, 200) um, is left for the
 chip's process and thermal monitor. The cluster places no cell there and
 routes nothing below M8 across it, and the project's keep-out measure found
 no cell, signal wire or supply shape below M8 inside it on the routed
-cluster of run cluster_006. The bump above it is the monitor's and not one
+cluster of run cluster_007. The bump above it is the monitor's and not one
 of the cluster's VSS bumps. The chip places the monitor inside the keep-out
 and connects it to that bump.
 
@@ -254,7 +254,7 @@ A chain never mixes the two clocks, and every chain shifts at 10 ns with
        turn, joined through the tile's clamps
    * - 8
      - ``clk_core``
-     - 3,119
+     - 3,108
      - the top's core-domain flops
    * - 9
      - ``clk_fab``
@@ -262,7 +262,7 @@ A chain never mixes the two clocks, and every chain shifts at 10 ns with
      - the top's fabric-domain flops
 
 The tile chains are stitched by the tile's flow (run tile_008) and chains 8
-and 9 by the top's (run cluster_006), each by placement. The lengths are
+and 9 by the top's (run cluster_007), each by placement. The lengths are
 those of the two runs' scan chain reports. A full load takes 4,778 shift
 cycles, 47.8 us at 10 ns. The scan flops have only an inverted output, so
 every chain inverts at each flop, and the patterns must allow for it. No
@@ -365,10 +365,10 @@ corner with a 10% derate, so these figures are estimates:
   (+23.6 ps setup, +9.0 ps hold) pass through no bank.
 * the banks' power. Each bank counts its typical Liberty power (2.46 to
   2.57 mW on the workload in run tile_008) plus a fixed amount, so that each
-  counts at least 5 mW as the specification asks. The banks are about
-  20 mW of the tile's 26.2 mW (run tile_008) and about 160 mW of the
-  cluster's 222.8 mW (run cluster_006), and the IR-drop figures of both
-  levels rest on this power.
+  counts at least 5 mW as the specification asks (5.01 to 5.12 mW with
+  the 2.55 mW adder). The banks are about 20 mW of the tile's 26.4 mW (run
+  tile_008) and about 160 mW of the cluster's 223.4 mW (run cluster_007),
+  and the IR-drop figures of both levels rest on this power.
 
 Every tile port is registered, so no arc of the tile's Liberty views, and
 no path that the cluster's views describe, passes through a bank.
@@ -377,8 +377,10 @@ Sign-off status
 ---------------
 
 The tile is signed off: the sign-off command gave SIGNOFF PASS in both
-modes on the routed tile of run tile_008. The top was routed to GDS with the
-tiles merged in run cluster_006, and its sign-off run failed on the items
-listed in the README's open items, so the cluster is not signed off. The
-top is being rebuilt, and the cluster's views and the figures of run
-cluster_006 in these notes will be replaced by those of its final run.
+modes on the routed tile of run tile_008, with ``--release`` as well. The
+top was rebuilt and routed to GDS with the tiles merged in run cluster_007,
+but its timing ECO did not complete, and the sign-off run on the database
+before the ECO failed on the items listed in the README's open items. The
+cluster is therefore not signed off, and its views, built by
+``make handoff`` from that database, carry those misses: hold at the fast
+corner (-1.05 ps on 3 endpoints), data slew, and the trunk's width markers.

@@ -950,8 +950,16 @@ Clocks and timing
 The two clocks are asynchronous. ``clk_core`` enters at the south edge, runs
 up the centre channel to the spine and feeds the top's flops and the eight
 tile clock-stop gates, which sit in the spine next to each tile's clock pin.
-The top's tree is balanced to the tile's insertion delay, taken from the
-tile's timing view. ``clk_fab`` feeds only the register port and the fabric
+The trunk is laid by script: three buffer stages up the channel to a root in
+the middle of the spine, an H-tree along the spine with eight register taps,
+a tap for the registers at the foot of the channel, and a branch of equal
+length to each column of clock-stop gates. The tree builder makes only the
+local trees below the taps. The register side is then balanced to the
+tiles' insertion delay, taken from the tile's timing view, at the slow
+corner. On run cluster_007 this left a register skew of 34, 29 and 29 ps at
+the slow, typical and fast corners with 417 clock buffers, against 39, 72
+and 95 ps with 1,075 buffers when the tree builder built the whole tree
+(run cluster_006). ``clk_fab`` feeds only the register port and the fabric
 side of the crossings, near the south edge.
 
 Setup is checked at SS, 0.63 V, 100 C with 5% derates, and hold at every

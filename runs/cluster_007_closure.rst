@@ -232,3 +232,66 @@ fast session found after that repair. And in the main routing, most
 markers after the 10th pass sat at the west edge, where the stream pins on
 M4 meet the via stacks of the top's first M5 strap (the same as in run
 cluster_006); where the ECO's markers sat was not read.
+
+Sign-off of run cluster_007
+---------------------------
+
+``signoff run signoff/mxu_cluster.toml --record`` on the routed database
+before the ECO (``runs/excerpts/cluster_007_signoff.txt``) gave SIGNOFF FAIL
+with 20 checks passing, against 21 on run cluster_006. DRC flags the
+trunk's double-width rule, which the kit forbids::
+
+   fail rule/M4.W.3: 40 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (470.54, 193.02) ...
+   fail rule/M7.W.3: 6 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (253.39, 219.44) ...
+
+The trunk's rule is now double spacing alone. The crossings check failed
+on an entry that named ``u_core_regs.discards[15]``: synthesis now keeps
+the merged top bit of the binary and Gray discard counts under the Gray
+name, and the entry names that flop since (``--only crossings`` passes on
+this database). Gate-level simulation, grid, clocks and ir passed, and
+their pending rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run cluster_006
+     - run cluster_007
+   * - setup slack, SS
+     - +0.7 ps
+     - +27.6 ps
+   * - hold slack, FF
+     - -9.8 ps, 89 endpoints
+     - -1.05 ps, 3 endpoints (before the ECO)
+   * - data pins over 320 ps, SS / TT / FF
+     - 225 / 86 / 104
+     - 112 / 87 / 161 (before the ECO)
+   * - clock slew at register pins, worst
+     - 68.7 ps at TT
+     - 36.4 ps
+   * - gate-level runs passing
+     - 0 of 22
+     - 22 of 22
+   * - drop of the cluster grid, VDD_AON / VSS / VDD_TILE
+     - 2.35 / 2.41 / 1.20% (ECO trial)
+     - 0.78 / 1.19 / 1.32%
+   * - drop of both levels at 1.25 times, VDD_TILE / VDD_AON
+     - 1.75 / 2.93%
+     - 1.91 / 0.98%
+   * - power on the workload
+     - 222.8 mW
+     - 223.4 mW
+   * - top cells synthesized
+     - 17,117
+     - 16,824
+   * - router markers / DRC markers
+     - 0 / 0
+     - 9 / 71 (trunk rule)
+
+The project's checks on the final netlists of this run: reset and scan
+pass, all seven power-cycle cases pass (35 minutes, four at a time), the
+UPF check passes 31 items, every measure passes, and flat timing passes
+both modes at the slow corner and misses hold at the fast corner by
+-2.5 ps on the paths out of the tiles (``runs/excerpts/cluster_007_verify.txt``).
+Not run on this database: the ECO's own routed result, and ``signoff run
+--release`` at the top, which would fail on the open items.
