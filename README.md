@@ -64,11 +64,12 @@ by one in this session, on the tile database of run tile_008.
 | reset, scan | no unknown control output; every chain shifts and captures | pass; 10 cluster chains (8 of 4,778, 3,108 and 86 flops) | `make verify-reset verify-scan`, cluster_007 |
 | UPF | every element and supply resolves | 31 of 31 items | `make verify-upf`, cluster_007 |
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` PASS | tile_008, this session |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass; fails on the listed items, and on a stale crossing entry since corrected (`--only crossings` passes on the same database) | cluster_007, before the ECO |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass; fails on the listed items, on five pending rows that nothing failed under any more (gatesim, grid, clocks, ir, record; removed since), and on a stale crossing entry since corrected (`--only crossings` passes on the same database) | cluster_007, before the ECO |
 
 ## Open items
 
-Each is a row of `signoff/pending` with its figure and cause.
+The first three are rows of `signoff/pending`, with their figures and
+causes; the rest are open work and weaknesses.
 
 * Hold at the top's fast corner: -1.05 ps on 3 endpoints (tile 2's result
   outputs into a merge stage), and -2.5 ps in flat timing on the same
