@@ -44,3 +44,4 @@ cluster_007,2026-12-20,mxu_cluster,route,1b411ac,-,-,-,0,9,3572,detailed route i
 cluster_007,2026-12-20,mxu_cluster,final,1b411ac,0.022,0.000,-,0,9,3572,flow's final report +22.1 ps; GDS with the tiles merged; ECO stage next
 cluster_007,2026-12-20,mxu_cluster,eco,4ffb3f7,-,-,-,-,76,-,make cluster-eco: design stage 423 slew buffers at a 30% margin and 2 nets with routing violations; hold at FF alone -17.4 ps (627 endpoints) -> +4.0 ps with 1407 buffers; setup and shift clean; detailed route of 3642 nets stopped after 6 passes at 76 markers and 33 GB; not applied
 cluster_007,2026-12-20,mxu_cluster,signoff,1b411ac,0.028,0.000,-0.001,0,71,3032,SIGNOFF FAIL before the ECO: 20 checks pass; gatesim 22 of 22, grid, clocks and ir pass (rows removed); drc and routing on the trunk's double-width rule; hold -1.05 ps FF (3); slew 112/87/161; stale crossing entry (corrected); 223.4 mW; recorded
+tile_008,2026-12-20,mxu_tile,release,648841a,0.024,0.000,0.009,0,0,5406,signoff run --release on the database of record: SIGNOFF PASS with 29 checks, the recorded figures among them
