@@ -170,7 +170,7 @@ model's tests, the sign-off command's lock, design, bench, mutant and
 coverage checks at both levels, the RTL bench from random and all-ones
 register starts, the tile flow through global placement with its checks,
 the sign-off command's early checks of both levels, and the floorplan check
-of the placed tile. It takes about 25 minutes.
+of the placed tile. It took 18 minutes on a clean clone of commit `125cf40`.
 
 `make signoff` runs outside CI. It takes both levels from their sources to
 GDS (`build/orfs/`), writes the tile's views, runs the tile's sign-off beside
