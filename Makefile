@@ -7,6 +7,8 @@ SIGNOFF_CORES ?= 8
 # Beside the top's flow (8 threads), the tile's sign-off takes the rest of
 # the machine's 15 cores.
 SIGNOFF_TILE_CORES ?= 6
+# Extra flags of both sign-off runs, such as --record or --release
+SIGNOFF_FLAGS ?=
 
 help:
 	@echo "make ci               CI: model tests, function checks, tile flow to global placement, early checks"
@@ -41,13 +43,13 @@ signoff:
 	$(STAGE) tile_final $(MAKE) tile-final
 	$(STAGE) tile_abstract $(MAKE) tile-abstract
 	@failed=0; \
-	$(STAGE) tile_signoff signoff run signoff/mxu_tile.toml -j $(SIGNOFF_TILE_CORES) --out build/signoff/mxu_tile \
+	$(STAGE) tile_signoff signoff run signoff/mxu_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TILE_CORES) --out build/signoff/mxu_tile \
 		> build/signoff_tile.log 2>&1 & tile=$$!; \
 	$(STAGE) cluster_final $(MAKE) cluster-final || failed=1; \
 	$(STAGE) cluster_eco $(MAKE) cluster-eco || failed=1; \
 	wait $$tile || failed=1; \
 	tail -n 3 build/signoff_tile.log; \
-	$(STAGE) cluster_signoff signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_CORES) --out build/signoff/mxu_cluster \
+	$(STAGE) cluster_signoff signoff run signoff/mxu_cluster.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/mxu_cluster \
 		|| failed=1; \
 	$(STAGE) verify $(MAKE) -k verify || failed=1; \
 	cat build/signoff_stages.csv; \

@@ -171,6 +171,8 @@ proc repair_hold {} {
 # every other cell locked, and adds the nets it changed to 6_0_eco_nets.txt,
 # which the route stage reads.
 set scripts [file dirname [info script]]
+# Slew and capacitance margin of the design and setup stages, in percent
+set ::eco_margin 15
 set func_sdc $::env(MXU_CLUSTER_SDC)
 set shift_sdc [file join [file dirname $func_sdc] mxu_cluster.shift.sdc]
 
@@ -182,9 +184,12 @@ switch $stage {
         # Test pin trees, slew and capacitance
         # The margin covers the load that the reroute adds to untouched
         # neighbours: on run cluster_006 two nets grew from 26 to 32 fF and
-        # passed 320 ps after a repair at 20%.
-        set ::env(SLEW_MARGIN) 30
-        set ::env(CAP_MARGIN) 30
+        # passed 320 ps after a repair at 20%. It is no wider, because this
+        # session reads the extracted wires, which the global route's 30%
+        # margin does not: at 30% here, run cluster_007's ECO sped up 404
+        # nets, and the hold repair after it added 1,407 buffers.
+        set ::env(SLEW_MARGIN) $::eco_margin
+        set ::env(CAP_MARGIN) $::eco_margin
         source [file join $scripts test_pin_trees.tcl]
 
         # Clock sinks at the far end of a long leaf wire
@@ -272,7 +277,7 @@ switch $stage {
 
         # Slew of the hold buffers' nets first, then setup. Buffer removal
         # is left out, since the buffers on these paths carry hold.
-        repair_design -slew_margin 30 -cap_margin 30 -verbose
+        repair_design -slew_margin $::eco_margin -cap_margin $::eco_margin -verbose
         repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_buffer_removal -verbose
 
         legalise_and_record

@@ -6,6 +6,22 @@
 # and would have stopped the stage at its buffer limit. Here the hold
 # repair may add at most 3% of the instances, and whatever it leaves is
 # reported and left to the routed database's ECO.
+#
+# Margins against the routed database
+# In run cluster_007 the routed and extracted database read slews up to 43%
+# over this stage's estimate: a 150 um spine net behind a BUFx5 read 294 ps
+# here and 420 ps at sign-off, where its long M4 run was coupled to two
+# neighbours (28 of its 36 fF) and extracted at 29 ohm/um against the
+# estimate's 20. 112 to 161 pins then broke the 320 ps limit, and the ECO
+# that repaired them sped up 404 nets, whose hold repair no longer routed.
+# The design repair here therefore keeps a 30% margin. Hold moved the other
+# way: the extracted trunk reaches the top's registers later than the
+# estimate does, and endpoints that this stage repaired to +10.0 ps read
+# -1.05 ps at the fast corner at sign-off (the tiles' result outputs into
+# the merge stages). The hold repair here keeps a 20 ps margin.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 30
+set hold_margin 20
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
@@ -14,7 +30,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 3 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 -verbose} message]} {
     puts "post_global_route: hold repair stopped: $message"
 }
 global_route -start_incremental
