@@ -8,12 +8,25 @@
 # middle of the view's clock tree path. Each early tile first gets buffers
 # ahead of its gate until it is within half a buffer of the latest tile,
 # and then buffers go ahead of the root of whichever tree is early until
-# the tiles' mean meets the registers' mean within half a buffer, all at
-# the slow corner. delay_ahead comes from clock_leaves.tcl, which runs first.
+# the tiles' mean meets the registers' mean within half a buffer. Last,
+# smaller buffers trim what is left while each one brings the means
+# closer. delay_ahead comes from clock_leaves.tcl, which runs first.
+#
+# Offsets are the mean of the slow and the fast corner. The trunk's long
+# wires scale less from slow to fast than the tiles' gate-dominated trees,
+# so tiles balanced at the slow corner alone came out 19 ps early at the
+# fast one (run cluster_007, with -1 to -3 ps at the slow corner), and
+# hold at the fast corner then missed on the tiles' result outputs into the
+# merge stages. At the mean, each corner is off by about half that shift,
+# setup at the slow one on the same paths and hold at the fast one.
+# Arrivals are taken midway between early and late, as the SDC's mean
+# register arrival is.
 
 set block [ord::get_db_block]
 set buffer_cell BUFx24_ASAP7_75t_L
 set step 24.0
+set trim_cell BUFx2_ASAP7_75t_L
+set trim_within 3.0
 
 # Middle of the tile view's clock tree path at the slow corner, in ps
 proc clock_tree_path {file} {
@@ -29,8 +42,15 @@ proc clock_tree_path {file} {
     }
     return $found
 }
-lassign [clock_tree_path $::env(MXU_TILE_SLOW_LIB)] internal_min internal_max
-set internal [expr {($internal_min + $internal_max) / 2.0}]
+set fast_view [lsearch -inline -glob $::env(FAST_LIB_FILES) *mxu_tile_fast.lib]
+if {$fast_view eq ""} {
+    error "clock balance: no fast view of the tile in FAST_LIB_FILES"
+}
+set internal {}
+foreach {corner view} [list slow $::env(MXU_TILE_SLOW_LIB) fast $fast_view] {
+    lassign [clock_tree_path $view] internal_min internal_max
+    dict set internal $corner [expr {($internal_min + $internal_max) / 2.0}]
+}
 
 # Tiles, their gates, and the port net that feeds both trees
 set port_net [[$block findBTerm clk_core] getNet]
@@ -67,15 +87,50 @@ proc path_loads {port_net gate} {
     return $loads
 }
 
-proc tile_offsets {gates internal} {
+# {tile {corner offset}}: how early each tile's flops see the clock against
+# the top's mean register arrival, in ps, at the slow and the fast corner
+proc corner_offsets {gates internal} {
     estimate_parasitics -placement
-    set top [mean_clock_arrival clk_core slow]
     set offsets {}
-    dict for {tile gate} $gates {
-        set arrival [get_property [get_pins [$tile getName]/clk_core] arrival_max_rise]
-        dict set offsets $tile [expr {$top - $arrival - $internal}]
+    foreach corner {slow fast} {
+        set top [mean_clock_arrival clk_core $corner]
+        dict for {tile gate} $gates {
+            set pin [get_pins [$tile getName]/clk_core]
+            set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            if {![dict exists $times clk_core $corner]} {
+                error "clock balance: no $corner arrival of clk_core at [$tile getName]"
+            }
+            set arrival [sta::time_sta_ui [dict get $times clk_core $corner]]
+            dict set offsets $tile $corner [expr {$top - $arrival - [dict get $internal $corner]}]
+        }
     }
     return $offsets
+}
+
+# {tile offset}: the mean of the two corners
+proc tile_offsets {gates internal} {
+    set ::corner_offsets [corner_offsets $gates $internal]
+    set offsets {}
+    dict for {tile corners} $::corner_offsets {
+        dict set offsets $tile [expr {([dict get $corners slow] + [dict get $corners fast]) / 2.0}]
+    }
+    return $offsets
+}
+
+# Takes out a buffer that delay_ahead put in, named by the input that
+# delay_ahead returned: its loads go back to its input net. insert_buffer
+# appends a number to the name it is given, so the name is not searched.
+proc undo_delay {root} {
+    set inst [$root getInst]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
 }
 
 proc mean_offset {offsets} {
@@ -84,8 +139,9 @@ proc mean_offset {offsets} {
 
 # Single tiles, up to the latest one
 set offsets [tile_offsets $gates $internal]
-puts [format "clock balance: tile view %.1f to %.1f ps inside, top registers %.1f ps, tiles %.1f ps early on average" \
-    $internal_min $internal_max [mean_clock_arrival clk_core slow] [mean_offset $offsets]]
+puts [format "clock balance: tile view %.1f and %.1f ps inside at slow and fast, top registers %.1f and %.1f ps, tiles %.1f ps early on average" \
+    [dict get $internal slow] [dict get $internal fast] [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast] \
+    [mean_offset $offsets]]
 set added 0
 dict for {tile gate} $gates {
     regexp {(\d+)\D*$} [$tile getName] -> index
@@ -143,7 +199,30 @@ for {set round 0} {$round < 40} {incr round} {
     set offsets [tile_offsets $gates $internal]
 }
 
+# Trim with smaller buffers, each kept only if it brings the means closer
+for {set round 0} {$round < 4} {incr round} {
+    set offset [mean_offset $offsets]
+    if {abs($offset) <= $trim_within} break
+    set name clock_balance_trim_$round
+    if {$offset > 0} {
+        set roots [list [delay_ahead $block $trim_cell $gate_roots $name]]
+    } else {
+        set roots [list [delay_ahead $block $trim_cell $register_roots $name]]
+    }
+    set trimmed [tile_offsets $gates $internal]
+    if {abs([mean_offset $trimmed]) >= abs($offset)} {
+        undo_delay [lindex $roots 0]
+        set offsets [tile_offsets $gates $internal]
+        puts [format "clock balance: trim buffer taken out again (%.1f ps against %.1f ps)" [mean_offset $trimmed] $offset]
+        break
+    }
+    if {$offset > 0} { set gate_roots $roots } else { set register_roots $roots }
+    set offsets $trimmed
+    incr added
+}
+
 dict for {tile offset} $offsets {
-    puts [format "clock balance: %s flops %.1f ps from the top's mean" [$tile getName] [expr {-$offset}]]
+    puts [format "clock balance: %s flops %.1f ps from the top's mean (slow %.1f ps, fast %.1f ps)" [$tile getName] [expr {-$offset}] \
+        [expr {-[dict get $::corner_offsets $tile slow]}] [expr {-[dict get $::corner_offsets $tile fast]}]]
 }
 puts "clock balance: $added buffers added"
