@@ -7,7 +7,9 @@ SIGNOFF_CORES ?= 8
 # Beside the top's flow (8 threads), the tile's sign-off takes the rest of
 # the machine's 15 cores.
 SIGNOFF_TILE_CORES ?= 6
-# Extra flags of both sign-off runs, such as --record or --release
+# Extra flags of both sign-off runs: --record, or --release. The sign-off
+# command refuses the two together, since a release run compares its
+# figures with those that a recording run wrote.
 SIGNOFF_FLAGS ?=
 
 help:

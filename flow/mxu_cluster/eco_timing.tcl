@@ -287,6 +287,8 @@ switch $stage {
     route {
         read_db $eco_odb
         set block [ord::get_db_block]
+        # The global router gets the main flow's layers and adjustments.
+        source [file join $scripts spine_layers.tcl]
         global_route -start_incremental
 
         # A net is routed again only if the global router sees it change,
@@ -341,7 +343,36 @@ switch $stage {
         }
         global_connect
 
-        detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+        # Detailed routing can stop with DRT-1231 on a pin that has lost its
+        # access point, on a net that was not touched (run cluster_008: the
+        # scan enable of u_act_broadcast.column_data[483], 8 minutes in).
+        # The wires of that pin's net are taken out and the route runs
+        # again, at most five times; any other error stops the stage.
+        for {set attempt 1} {1} {incr attempt} {
+            set failed [catch {
+                tee -variable route_log {
+                    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+                }
+            } message]
+            if {!$failed} break
+            set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+            if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 5} {
+                error "eco: route: detailed routing stopped ($message) on attempt $attempt"
+            }
+            foreach {line pin_name} $pins {
+                set slash [string last / $pin_name]
+                set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+                if {$inst eq "NULL"} {
+                    error "eco: route: no instance for pin $pin_name"
+                }
+                set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+                puts "eco: route: attempt $attempt stopped at $pin_name without an access point; net [$net getName] is routed again"
+            }
+        }
         filler_placement $::env(FILL_CELLS)
         source [file join $scripts clamp_supplies.tcl]
         check_placement
