@@ -18,7 +18,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final \
 	cluster-synth-netlist cluster-placed-odb cluster-check-floorplan cluster-spine-route cluster-bump-sources \
-	cluster-image cluster-eco
+	cluster-image cluster-eco cluster-eco-route
 
 # Synthesis alone needs no tile abstract; the database of the synthesized
 # netlist (1_synth.odb) is made by the floorplan target, once the LEF exists.
@@ -47,7 +47,7 @@ cluster-final: cluster-synth
 # Timing ECO on the routed top: from a copy of the final database to a new
 # 6_1_fill.odb, then the flow's final report and GDS again. Each stage of
 # eco_timing.tcl is a session of its own with one corner loaded.
-CLUSTER_ECO_STAGES := design hold setup hold shift route
+CLUSTER_ECO_STAGES := design hold setup hold shift
 
 cluster-eco:
 	cd $(CLUSTER_RESULTS) && cp 6_final.odb 6_0_pre_eco.odb && cp 6_final.sdc 6_0_pre_eco.sdc \
@@ -57,6 +57,23 @@ cluster-eco:
 		ECO_STAGE=$$stage $(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/mxu_cluster/eco_timing.tcl \
 			RUN_LOG_NAME_STEM=6_0_eco_$${step}_$$stage; \
 	done
+	$(MAKE) --no-print-directory cluster-eco-route
+	$(CLUSTER_ORFS) do-6_report do-gds
+
+# The ECO's detailed routing, in up to three sessions: a session that stops
+# on a pin without an access point (DRT-1231) adds that pin's net to the
+# touched nets and leaves 6_0_eco_retry, and the next one starts afresh.
+CLUSTER_ECO_ROUTE_ATTEMPTS := 3
+
+cluster-eco-route:
+	cd $(CLUSTER_RESULTS) && rm -f 6_0_eco_retry
+	for attempt in $$(seq $(CLUSTER_ECO_ROUTE_ATTEMPTS)); do \
+		if ECO_STAGE=route $(CLUSTER_ORFS) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/mxu_cluster/eco_timing.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt; then exit 0; fi; \
+		if [ ! -f $(CLUSTER_RESULTS)/6_0_eco_retry ]; then exit 1; fi; \
+		rm -f $(CLUSTER_RESULTS)/6_0_eco_retry; \
+	done; \
+	echo "cluster-eco-route: no attempt of $(CLUSTER_ECO_ROUTE_ATTEMPTS) routed"; exit 1
 	$(CLUSTER_ORFS) do-6_report do-gds
 
 # Paths that other steps read

@@ -346,19 +346,20 @@ switch $stage {
         # Detailed routing can stop with DRT-1231 on a pin that has lost its
         # access point, on a net that was not touched (run cluster_008: the
         # scan enable of u_act_broadcast.column_data[483], 8 minutes in).
-        # The wires of that pin's net are taken out and the route runs
-        # again, at most five times; any other error stops the stage.
-        for {set attempt 1} {1} {incr attempt} {
-            set failed [catch {
-                tee -variable route_log {
-                    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
-                }
-            } message]
-            if {!$failed} break
+        # That pin's net is then added to the touched nets, which the next
+        # attempt routes afresh, and the stage stops with a request for one
+        # (6_0_eco_retry), which cluster.mk honours. A second
+        # detailed_route in the same session is no new attempt: it kept the
+        # first one's 655 markers and could not clear them.
+        set failed [catch {
+            tee -variable route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+        } message]
+        if {$failed} {
             set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-            if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 5} {
-                error "eco: route: detailed routing stopped ($message) on attempt $attempt"
+            if {$message ne "DRT-1231" || ![llength $pins]} {
+                error "eco: route: detailed routing stopped: $message"
             }
+            set channel [open $nets_file a]
             foreach {line pin_name} $pins {
                 set slash [string last / $pin_name]
                 set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
@@ -366,12 +367,12 @@ switch $stage {
                     error "eco: route: no instance for pin $pin_name"
                 }
                 set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                }
-                puts "eco: route: attempt $attempt stopped at $pin_name without an access point; net [$net getName] is routed again"
+                puts $channel [$net getName]
+                puts "eco: route: stopped at $pin_name without an access point; net [$net getName] joins the touched nets"
             }
+            close $channel
+            close [open $results/6_0_eco_retry w]
+            error "eco: route: another attempt is needed"
         }
         filler_placement $::env(FILL_CELLS)
         source [file join $scripts clamp_supplies.tcl]
