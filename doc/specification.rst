@@ -955,11 +955,15 @@ the middle of the spine, an H-tree along the spine with eight register taps,
 a tap for the registers at the foot of the channel, and a branch of equal
 length to each column of clock-stop gates. The tree builder makes only the
 local trees below the taps. The register side is then balanced to the
-tiles' insertion delay, taken from the tile's timing view, at the slow
-corner. On run cluster_007 this left a register skew of 34, 29 and 29 ps at
-the slow, typical and fast corners with 417 clock buffers, against 39, 72
-and 95 ps with 1,075 buffers when the tree builder built the whole tree
-(run cluster_006). ``clk_fab`` feeds only the register port and the fabric
+tiles' insertion delay, taken from the tile's timing views, at the mean of
+the slow and fast corners: the trunk's wires scale less between corners
+than the tiles' trees, so the tiles arrive a little late at the slow corner
+and a little early at the fast one (run cluster_008: +6.5 to +10.1 ps and
+-13.3 to -16.1 ps against the top's mean register arrival). On run
+cluster_007 the trunk left a register skew of 34, 29 and 29 ps at the slow,
+typical and fast corners with 417 clock buffers, against 39, 72 and 95 ps
+with 1,075 buffers when the tree builder built the whole tree (run
+cluster_006). ``clk_fab`` feeds only the register port and the fabric
 side of the crossings, near the south edge.
 
 Setup is checked at SS, 0.63 V, 100 C with 5% derates, and hold at every

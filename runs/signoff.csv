@@ -2,19 +2,19 @@ name,figure,value
 mxu_cluster,bench_peak_from_ns,11084
 mxu_cluster,bench_peak_to_ns,13359
 mxu_cluster,bench_products_per_cycle,256
-mxu_cluster,cell_area_um2,3032.19
+mxu_cluster,cell_area_um2,3151.35
 mxu_cluster,core_area_um2,279132
 mxu_cluster,die_area_um2,280000
 mxu_cluster,excepted_endpoints,1756
 mxu_cluster,exceptions,27
-mxu_cluster,hold_slack_ns,-0.001051
+mxu_cluster,hold_slack_ns,0.006194
 mxu_cluster,max_delays_ns,13.611
 mxu_cluster,period_ns,1.111
-mxu_cluster,power_mw,223.401
-mxu_cluster,setup_slack_ns,0.02762
+mxu_cluster,power_mw,223.536
+mxu_cluster,setup_slack_ns,0.036536
 mxu_cluster,synth_cells,16824
 mxu_cluster,timed_endpoints,18065
-mxu_cluster,wire_length_um,526178
+mxu_cluster,wire_length_um,526248
 mxu_tile,bench_peak_from_ns,11084
 mxu_tile,bench_peak_to_ns,13359
 mxu_tile,bench_products_per_cycle,256
