@@ -522,7 +522,7 @@ Inside the tile, ``run`` enables the strip select and address stages. The
 pair register loads in every cycle that follows a read, and every stage after
 it is enabled by ``run`` delayed by one cycle, which is high in that same
 cycle. So a read in the macro is captured in the pair register in exactly the
-cycle it arrives, and all later stages hold together. We need this because
+cycle it arrives, and all later stages hold together. This is needed because
 the macro's output is not kept: its model drives unknowns while ``ce_in`` is
 low, and a write changes it. The strip buffer and the lanes always see the
 same enable, so the overwrite order of the table above holds through any

@@ -2,8 +2,8 @@ CI 001: own checks held to the pending list
 ===========================================
 
 ``scripts/own_check.sh`` runs one of the project's own checks in CI and
-lets a failing item through only when ``signoff/pending`` lists it. We ran
-it on three made-up check outputs to see each way it fails:
+lets a failing item through only when ``signoff/pending`` lists it. It was run
+on three made-up check outputs to see each way it fails:
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ and placement at 1.111 ns, slow and fast corners together, on 8 threads.
 The last placement took the RTL of ``e6f1a1e`` (17,165 cells, 2,163 um2
 after synthesis), whose input stages steer no wide enable from a late
 input and whose spine copies clear from local registers. The tile is placed eight times from an early abstract
-that we wrote ourselves from the tile's placed database (``3_place``,
+written by the project from the tile's placed database (``3_place``,
 before its clock tree): LEF and one Liberty view a corner. Every figure
 that involves a tile pin rests on that view and is an estimate. It took
 four attempts to reach a placed database, and three more placements to

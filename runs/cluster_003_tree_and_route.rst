@@ -24,7 +24,7 @@ were clocked with the top's (here with the early view)::
    -280.2  800.8   macro clock tree delay
 
 No latency has to be set by hand before the tree. The -472 ps of run 002
-came from the early view, which we wrote from the tile before it had a
+came from the early view, written from the tile before it had a
 tree: its arcs held no clock latency, while its clock tree path was the
 delay of the unbuffered clock net, so the subtraction made every path into
 a tile pin that much too short.

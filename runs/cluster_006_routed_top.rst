@@ -19,7 +19,7 @@ is among the worst.
 
 The tree stage of trial 004 stopped when hold repair reached its buffer
 limit (``[ERROR RSZ-0060] Max buffer count reached`` after 7,427 buffers,
--93.6 ps left at the merge stages). We first put this down to the clock
+-93.6 ps left at the merge stages). This was first put down to the clock
 gates of the new output stage and replaced them by enables. Trial 005,
 without the gates, failed the same way, and its register latencies showed
 the cause: the tree builder's H-tree over the 700 x 60 um spine clocked
@@ -78,7 +78,7 @@ had 18.7 ps of setup slack left. Any hold buffer after the clamp is on that
 path, and a buffer between a tile and its clamp is not allowed, so with the
 flow's 10 ps margin the repair had nothing it could do. The run was stopped
 and global routing started again with the flow's repair replaced by a hook
-of our own (``post_global_route.tcl``), which caps the hold repair at 3% of
+of the project's (``post_global_route.tcl``), which caps the hold repair at 3% of
 the instances and writes the guides again. It stopped at the cap with
 ``worst slack min -7.33`` and ``worst slack max 1.69``; about 40 endpoints
 were left between -7.3 and -0.1 ps for the routed database's hold ECO.

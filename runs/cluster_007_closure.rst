@@ -5,7 +5,7 @@ Run cluster_006 routed the top but failed sign-off on the rows of
 ``signoff/pending``. This run takes the fixes for each class of miss, rebuilt
 the top from synthesis on the views of tile run 008 (unchanged), and
 repaired it with the scripted ECO stage. Each section gives the tool's
-lines, what we read from them, the fix and the figures before and after.
+lines, what they show, the fix and the figures before and after.
 The figures of the routed top and its sign-off run are in the last section.
 
 Gate-level simulation

@@ -143,4 +143,62 @@ a session that stops on DRT-1231 adds the pin's net to the touched nets
 and asks for another session, which routes it afresh, up to three
 sessions.
 
-PENDING: ECO route result, sign-off figures.
+The second session, with the scan enable net among 61 touched nets, routed
+in 34 minutes (853, 233, 207, 2 and 0 markers). A clean clone running
+``make signoff`` met the same DRT-1231 on the same pin, and
+``make cluster-eco-route`` routed it in its second session to the same
+final DEF. Stage lines: runs/excerpts/cluster_008_eco.txt.
+
+Sign-off
+--------
+
+``signoff run signoff/mxu_cluster.toml --record`` on the routed database
+after the ECO (76 minutes at 8 threads)::
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*: nothing fails under the pending row mxu_cluster:electrical:slew/*: remove the row
+   FAIL  slack        39 of 40 items passed
+           fail pending/hold/*/FF: nothing fails under the pending row mxu_cluster:slack:hold/*/FF: remove the row
+   FAIL  routing      5 of 6 items passed
+           fail pending/rules/*: nothing fails under the pending row mxu_cluster:routing:rules/*: remove the row
+   FAIL  drc          3 of 4 items passed
+           fail pending/rule/*: nothing fails under the pending row mxu_cluster:drc:rule/*: remove the row
+   figures: ... cell_area_um2=3151.4 wire_length_um=5.2625e+05 power_mw=223.54 period_ns=1.111 setup_slack_ns=0.036536 hold_slack_ns=0.006194 ...
+
+Every design check passed (25), and the four failures were the pending rows
+of the classes above, which are removed. The clocks check puts every port
+register within 17.8 ps of the mean arrival (28.6 ps on run cluster_007) and
+the worst register clock slew at 43.5 ps; the drop reads VDD_TILE 1.32%,
+VDD_AON 0.79% and VSS 1.19%. ``make verify`` passes every check on these
+netlists (46 minutes), flat timing included: hold at the fast corner is
++6.2 ps, and +26.7 ps on the paths out of the tiles that read -2.5 ps on run
+cluster_007. Verdict lines: runs/excerpts/cluster_008_signoff.txt and
+runs/excerpts/cluster_008_verify.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run cluster_007 (before its ECO)
+     - run cluster_008 (after the ECO)
+   * - setup, SS
+     - +27.6 ps
+     - +36.5 ps
+   * - hold, FF
+     - -1.05 ps, 3 endpoints
+     - +6.2 ps
+   * - data pins over 320 ps, SS / TT / FF
+     - 112 / 87 / 161
+     - 0 / 0 / 0
+   * - router markers
+     - 9
+     - 0
+   * - DRC markers in the drawn windows
+     - 71
+     - 0
+   * - flat timing, hold at FF out of the tiles
+     - -2.5 ps
+     - +26.7 ps
+   * - power on the workload
+     - 223.4 mW
+     - 223.5 mW

@@ -45,3 +45,10 @@ cluster_007,2026-12-20,mxu_cluster,final,1b411ac,0.022,0.000,-,0,9,3572,flow's f
 cluster_007,2026-12-20,mxu_cluster,eco,4ffb3f7,-,-,-,-,76,-,make cluster-eco: design stage 423 slew buffers at a 30% margin and 2 nets with routing violations; hold at FF alone -17.4 ps (627 endpoints) -> +4.0 ps with 1407 buffers; setup and shift clean; detailed route of 3642 nets stopped after 6 passes at 76 markers and 33 GB; not applied
 cluster_007,2026-12-20,mxu_cluster,signoff,1b411ac,0.028,0.000,-0.001,0,71,3032,SIGNOFF FAIL before the ECO: 20 checks pass; gatesim 22 of 22, grid, clocks and ir pass (rows removed); drc and routing on the trunk's double-width rule; hold -1.05 ps FF (3); slew 112/87/161; stale crossing entry (corrected); 223.4 mW; recorded
 tile_008,2026-12-20,mxu_tile,release,648841a,0.024,0.000,0.009,0,0,5406,signoff run --release on the database of record: SIGNOFF PASS with 29 checks, the recorded figures among them
+cluster_008,2026-12-20,mxu_cluster,cts,626e27a,-,-,-,-,-,-,tree stage again on the placement of run cluster_007 with the spacing-only trunk rule; balance at the mean of slow and fast: tiles +6.5 to +10.1 ps (slow) and -13.3 to -16.1 ps (fast) from the registers' mean; 1131 hold buffers (2156 in cluster_007)
+cluster_008,2026-12-20,mxu_cluster,grt,626e27a,0.001,0.000,0.015,0,-,-,global route with a 30% slew and capacitance margin (159 + 451 buffers) and a 15 ps hold margin (1859 hold buffers); both corners loaded; 19 minutes
+cluster_008,2026-12-20,mxu_cluster,route,626e27a,-,-,-,0,0,-,detailed route in 42.6 minutes and 15 iterations with no marker left (cluster_007: 99 minutes, 64 iterations, 9 left)
+cluster_008,2026-12-20,mxu_cluster,final,626e27a,0.033,0.000,-,0,0,-,flow's final report +33.1 ps; GDS with the tiles merged
+cluster_008,2026-12-21,mxu_cluster,eco,76360f1,0.036,0.000,0.006,-,0,-,make cluster-eco: 2 slew pins over 320 ps (31 at the 15% margin) repaired with 30 buffers; no hold or setup miss at FF or SS in either mode; route: first session stopped at DRT-1231 on an untouched scan enable, second session routed 61 nets clean in 34 minutes
+cluster_008,2026-12-21,mxu_cluster,signoff,76360f1,0.037,0.000,0.006,0,0,3151,signoff run --record after the ECO: 25 checks pass; failed only on the four pending rows that nothing failed under any more (slew, hold FF, routing rules, DRC; removed); 223.5 mW; recorded
+cluster_008,2026-12-21,both,clean_clone,76360f1,-,-,-,-,-,-,make signoff on a clean clone: both levels rebuilt to the same final DEF and netlist as tile_008 and cluster_008 (checksums equal; SPEF and GDS differ only in dates); its sign-off steps stopped at once because --record and --release were passed together

@@ -3,9 +3,9 @@
 # Each tile's clock-stop gate drives nothing but its tile's clock pin. The
 # placer leaves it anywhere between the sequencer and the tile, and the
 # gate's output then crosses up to 150 um of spine with no buffer, because
-# the tree builder skips a net with a single sink. We move each gate to
-# the row just outside the tile's halo, under the pin, and let detailed
-# placement legalize it there.
+# the tree builder skips a net with a single sink. Each gate moves to
+# the row just outside the tile's halo, under the pin, and detailed
+# placement legalizes it there.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

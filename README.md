@@ -10,85 +10,85 @@ tiles, merges their 256-bit results, and holds the AHB-Lite register port,
 the rail sequencer and the clamps. The tiles are one hardened partition on a
 switched rail (VDD_TILE); the top is always on (VDD_AON).
 
-![routed cluster (run cluster_007): eight tiles in two rows around the spine, the monitor keep-out a third of the way from the west edge](doc/images/cluster_routed.png)
+![routed cluster (run cluster_008): eight tiles in two rows around the spine, the monitor keep-out a third of the way from the west edge](doc/images/cluster_routed.png)
 
 ## Status
 
-The tile is signed off: `signoff run signoff/mxu_tile.toml` gave SIGNOFF
-PASS in both modes (28 checks) on the routed tile of run tile_008, with the
-locked limits of the outline goal and the 2.55 mW SRAM adder, and
-`--release` passed too (29 checks, the recorded figures among them). The
-top is not signed off. Run cluster_007 rebuilt it from synthesis with the
-asynchronous tile reset, the designed clock trunk and the new grid, and
-routed it to GDS with the tiles merged; its timing ECO did not finish (its
-detailed routing was stopped), so the sign-off run judged the routed
-database from before the ECO and failed on the items below. Gate-level
-simulation, the drop of every net, the clock tree, LVS and the project's
-netlist simulations pass there. The RTL was frozen at `cfd7ada`
-and changed once since, with its reason (specification, "RTL freeze").
+Both levels pass every check of the sign-off command on their routed
+databases: the tile on run tile_008 (SIGNOFF PASS in both modes, 28
+checks, and `--release`), the top on run cluster_008, whose recording run
+passed every design check and failed only on four rows of `signoff/pending`
+that nothing failed under any more (slew, hold at the fast corner, the
+trunk's routing and DRC markers); the rows are removed. The top's
+`--release` run on the recorded figures is the sign-off of record for the
+top: RELEASE-STATUS. Every check of `make verify` passes on both final
+netlists. The RTL was frozen at `cfd7ada` and changed once since, with its
+reason (specification, "RTL freeze").
 
-The figures below come from the runs named, whose commits runs/runs.csv
-gives: the tile's sign-off of this session (commit `47682b0`) on run
-tile_008's database, the top's run cluster_007 (flow files of commit
-`1b411ac`, sign-off configuration of commit `4ffb3f7`), and the own checks
-from `make verify`'s targets on the final netlists of both. `make signoff`
-has not yet been run end to end from a clean checkout: its stages ran one
-by one in this session, on the tile database of run tile_008.
+Run cluster_008 rebuilt the top from the tree stage on the placement of run
+cluster_007 (its inputs unchanged), with the spacing-only trunk rule, the
+balance at the mean of the slow and fast corners and margins at global
+route; its record is runs/cluster_008_closure.rst. The flow files are those
+of commit `626e27a`, and `76360f1` for the ECO's route stage. A
+`make signoff` on a clean clone of those commits rebuilt both levels to the
+same final DEF and netlists as the databases of record (tile_008 and
+cluster_008; checksums equal, SPEF and GDS differing only in their dates),
+but its own sign-off steps stopped at once, because `--record` and
+`--release` were passed together, which the command refuses; the sign-off
+runs and `make verify` were then run on the databases of record. One
+`make signoff` that passes end to end from a clean checkout is therefore
+still to be shown.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | 256 products per cycle | 256, exactly 512 cycles a pass with alternating directions | bench `test=workload` |
 | testbench | every run passes | 15 of 15 runs on the RTL; 44 of 44 from random and all-ones starts | sign-off `bench`; `random_start.sh` in CI |
 | mutants, coverage | the specification's bars | both levels pass | sign-off, in CI |
-| gate-level simulation | every run passes | tile 22 of 22, top 22 of 22 | sign-off `gatesim`, tile_008 and cluster_007 |
+| gate-level simulation | every run passes | tile 22 of 22, top 22 of 22 | sign-off `gatesim`, tile_008 and cluster_008 |
 | size | 26,000 cells a tile and 14,000 for the top planned; ceilings 52,000 and 28,000 | 33,176 and 16,824 cells synthesized (specification, "Size parameter") | sign-off `size` |
 | tile outline | 148 x 140 um goal | 148 x 140 um (20,720 um2) | tile_008 |
 | tile utilization | 54% | 55.4% routed | own measure, tile_008 |
-| cluster outline | 280,000 um2 goal, about 2:1 | 700 x 400 um, 14 bump columns, 9 bump rows | cluster_007 |
-| channels | at most 12 um | 11.98 um | own measure, cluster_007 |
-| monitor keep-out | 30 x 30 um, nothing below M8 | no cell, signal wire or supply shape below M8 | own measure, cluster_007 |
+| cluster outline | 280,000 um2 goal, about 2:1 | 700 x 400 um, 14 bump columns, 9 bump rows | cluster_008 |
+| channels | at most 12 um | 11.98 um | own measure, cluster_008 |
+| monitor keep-out | 30 x 30 um, nothing below M8 | no cell, signal wire or supply shape below M8 | own measure, cluster_008 |
 | SLVT share | at most 25% of cells | tile 2.6%, top 0% | own measure |
-| activation latency | at most 4 cycles | 4 register stages to every tile's segment queue | own measure, cluster_007 |
+| activation latency | at most 4 cycles | 4 register stages to every tile's segment queue | own measure, cluster_008 |
 | core clock, tile | 1.111 ns at SS 0.63 V 100 C, 5% derates | setup +23.6 ps, hold +9.0 ps, every corner and mode | tile_008 sign-off |
-| core clock, top | the same | setup +27.6 ps at SS; hold -1.05 ps at FF on 3 endpoints, tile outputs into a merge stage (listed) | cluster_007 sign-off, before the ECO |
-| flat timing | met across both levels | slow corner met in both modes (setup +23.6 ps); fast corner -2.5 ps hold out of the tiles (listed) | own script, cluster_007 |
-| clock tree, top | balanced to the tiles | trunk and local trees: register skew 34/29/29 ps slow/typ/fast, tiles -3.0 to -0.5 ps from the registers' mean, 417 clock buffers, no clock pin over 60 ps | cluster_007 |
-| slew | 320 ps on data, 60 ps on clock pins | tile met; top: 112/87/161 data pins over at SS/TT/FF before the ECO (listed) | sign-off `electrical` |
-| routing | clean | tile 0 violations; top 9 rectangle-only markers on two trunk nets (listed) | sign-off `routing` |
-| DRC, LVS | clean | tile: both pass. Top: LVS passes with the tiles' GDS merged; DRC 71 width markers on two trunk nets, from the trunk's double-width rule (listed) | sign-off, tile_008 and cluster_007 |
-| IR drop, each level's share | tile 0.6%, cluster grid 1.8% | tile VDD 0.21%, VSS 0.19%; cluster VDD_TILE 1.32%, VDD_AON 0.78%, VSS 1.19% | sign-off `ir` |
-| IR drop, both levels at 1.25 times | 3% on VDD_TILE and VDD_AON | VDD_TILE 1.91% (margin 1.09%), VDD_AON 0.98% (margin 2.02%); VSS 1.73% | `make ir-maps`, tile_008 and cluster_007 |
+| core clock, top | the same | setup +36.5 ps at SS, hold +6.2 ps at FF, every corner and mode | cluster_008 sign-off |
+| flat timing | met across both levels | met in both modes at both corners: setup +23.6 ps (inside a tile), hold +6.2 ps; out of the tiles +26.7 ps hold at FF | own script, cluster_008 |
+| clock tree, top | balanced to the tiles | trunk and local trees; the sign-off `clocks` check passes (16 items); tiles +6.5 to +10.1 ps late at slow and 13.3 to 16.1 ps early at fast against the registers' mean | cluster_008 |
+| slew | 320 ps on data, 60 ps on clock pins | met at every corner, both levels | sign-off `electrical` |
+| routing | clean | no marker at either level | sign-off `routing` |
+| DRC, LVS | clean | both pass at both levels (the top with the tiles' GDS merged; DRC on 560 of 2,800 windows, drawn by the command) | sign-off, tile_008 and cluster_008 |
+| IR drop, each level's share | tile 0.6%, cluster grid 1.8% | tile VDD 0.21%, VSS 0.19%; cluster VDD_TILE 1.32%, VDD_AON 0.79%, VSS 1.19% | sign-off `ir` |
+| IR drop, both levels at 1.25 times | 3% on VDD_TILE and VDD_AON | VDD_TILE 1.91% (margin 1.09%), VDD_AON 0.99% (margin 2.01%); VSS 1.73% | `make ir-maps`, tile_008 and cluster_008 |
 | SRAM power | at least 5 mW a macro | 5.01 to 5.12 mW (Liberty figure and the specification's 2.55 mW adder); estimates, on the SRAM's typical-only view | `make ir-maps` |
-| power | | tile 26.4 mW; cluster 223.4 mW on the workload | sign-off `power` |
-| power cycle | no unknown past a clamp, results equal to the model | 7 of 7 cases pass (three clamp phases, results held in the merge stages, a pending beat, a power-down over the register port, a rail fault), 35 minutes 4 at a time | `make verify-power-cycle`, cluster_007 netlists |
-| reset, scan | no unknown control output; every chain shifts and captures | pass; 10 cluster chains (8 of 4,778, 3,108 and 86 flops) | `make verify-reset verify-scan`, cluster_007 |
-| UPF | every element and supply resolves | 31 of 31 items | `make verify-upf`, cluster_007 |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` PASS | tile_008, this session |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass; fails on the listed items, on five pending rows that nothing failed under any more (gatesim, grid, clocks, ir, record; removed since), and on a stale crossing entry since corrected (`--only crossings` passes on the same database) | cluster_007, before the ECO |
+| power | | tile 26.4 mW; cluster 223.5 mW on the workload | sign-off `power` |
+| power cycle | no unknown past a clamp, results equal to the model | 7 of 7 cases pass (three clamp phases, results held in the merge stages, a pending beat, a power-down over the register port, a rail fault), 18 minutes 7 at a time | `make verify-power-cycle`, cluster_008 netlists |
+| reset, scan | no unknown control output; every chain shifts and captures | pass; 10 cluster chains, 4 tile chains | `make verify-reset verify-scan`, cluster_008 |
+| UPF | every element and supply resolves | 31 of 31 items | `make verify-upf`, cluster_008 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` TILE-RELEASE | tile_008 |
+| sign-off, top | SIGNOFF PASS | recording run: 25 checks pass, failures only on the four stale pending rows (removed); `--release` RELEASE-STATUS | cluster_008 |
+
+The figures of the top come from the recording run on commit `76360f1`'s
+database (runs/excerpts/cluster_008_signoff.txt), those of `make verify`
+from runs/excerpts/cluster_008_verify.txt.
 
 ## Open items
 
-The first three are rows of `signoff/pending`, with their figures and
-causes; the rest are open work and weaknesses.
-
-* Hold at the top's fast corner: -1.05 ps on 3 endpoints (tile 2's result
-  outputs into a merge stage), and -2.5 ps in flat timing on the same
-  paths. The trunk balances the tiles at the slow corner and leaves them
-  19 ps early at the fast one. The ECO stage repairs hold with the fast
-  corner alone (on run cluster_006's copy it reached +1.1 ps), but on this
-  run its detailed routing of 3,642 touched nets was stopped after 6 passes
-  at 76 markers and 33 GB: its slew repair at a 30% margin had sped up 404
-  nets, and the hold session then added 1,407 buffers. Repairing slew at
-  the global-route stage instead is the next step.
-* Data slew at the top before the ECO: 112, 87 and 161 pins over 320 ps at
-  SS, TT and FF, worst 0.42 ns.
-* Routing and DRC at the top: 9 rectangle-only router markers and 71 DRC
-  width markers on two trunk nets. The trunk's non-default rule doubled the
-  width, which the kit forbids, and detailed routing spent 64 passes (99
-  minutes) on them. The rule is now double spacing alone, and the ECO
-  routes such nets again without it.
-* `make signoff` has not been run end to end from a clean checkout.
+* One `make signoff` that passes end to end on a clean checkout: the clean
+  clone's run rebuilt identical databases, but its sign-off steps were
+  refused (the two flags together), so the sign-off runs and `make verify`
+  ran separately on the same databases.
 * Weaknesses found by reasoning or by probes:
+  * The ECO's detailed routing can stop on a pin that has lost its access
+    point (DRT-1231) on a net it did not touch; `make cluster-eco-route`
+    then routes that net afresh in a new session, which took 34 minutes on
+    run cluster_008. The cause in the router is not known.
+  * The west-edge stream pins on M4 lie 0.25 um from the via stacks of the
+    first M5 supply strap; detailed routing spends about ten iterations on
+    them (run cluster_008: 107 to 43 markers over iterations 5 to 14) before
+    it clears them.
   * The tiles' Liberty views are written with an ideal clock edge and
     late-only clock-to-output arcs: about 26 ps optimistic on setup out of
     the tiles at the slow corner (over 180 ps of margin there) and 1 ps on
@@ -112,9 +112,8 @@ from the database of record and the sign-off run on it, and
 `make handoff-check` compares the cluster's LEF, Liberty and netlist ports
 and reads the power intent against the layout. Nothing it builds is
 committed. "Mondulkiro-MXU integration notes" says what each view rests on.
-On run cluster_007 and tile run tile_008 both targets passed (the views in
-54 s; 13 view items at each level and 31 UPF items). The cluster's views
-carry that run's open items.
+On run cluster_008 and tile run tile_008 both targets passed (13 view items
+at each level and 31 UPF items; runs/excerpts/cluster_008_handoff.txt).
 
 | view | cluster | tile |
 | --- | --- | --- |
@@ -180,6 +179,14 @@ the scan shift and capture through every chain (tile in Icarus, cluster in
 Verilator), flat timing over both levels in both modes, the measures, the
 drop maps and the UPF check. It writes each stage's wall time to
 `build/signoff_stages.csv` and fails when a level or a check fails.
+`SIGNOFF_FLAGS=--record` records both levels' figures in runs/signoff.csv;
+`--release` then judges a release against them, in a run of its own (the
+command refuses the two together). Stage times on the clean clone's run
+(commit `76360f1`, 8 threads a flow): tile flow 60 minutes, tile views
+1.4 minutes, top flow 77 minutes (tree 2.5, global route 19, detailed route
+43), top ECO 52 minutes (two route sessions); on the databases of record
+the top's sign-off took 76 minutes and `make verify` 46, the tile's
+sign-off 16 minutes beside the top's flow.
 
 Other targets: `make cases` regenerates the testbench's case files;
 `make tile-place` and `make cluster-place` run each level through
