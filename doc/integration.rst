@@ -383,5 +383,6 @@ tiles merged and repaired by the scripted ECO stage. Its recording sign-off
 run passed every design check (setup +36.5 ps at SS, hold +6.2 ps at FF,
 no slew, routing or DRC marker, LVS, drop and gate-level simulation
 passing) and failed only on four pending rows that nothing failed under any
-more, which are removed; its ``--release`` run: RELEASE-STATUS. The views
+more, which are removed; its ``--release`` run gave SIGNOFF PASS with 30
+checks, the recorded figures among them (release 1.0). The views
 that ``make handoff`` builds from these databases are the hand-off views.

@@ -52,3 +52,5 @@ cluster_008,2026-12-20,mxu_cluster,final,626e27a,0.033,0.000,-,0,0,-,flow's fina
 cluster_008,2026-12-21,mxu_cluster,eco,76360f1,0.036,0.000,0.006,-,0,-,make cluster-eco: 2 slew pins over 320 ps (31 at the 15% margin) repaired with 30 buffers; no hold or setup miss at FF or SS in either mode; route: first session stopped at DRT-1231 on an untouched scan enable, second session routed 61 nets clean in 34 minutes
 cluster_008,2026-12-21,mxu_cluster,signoff,76360f1,0.037,0.000,0.006,0,0,3151,signoff run --record after the ECO: 25 checks pass; failed only on the four pending rows that nothing failed under any more (slew, hold FF, routing rules, DRC; removed); 223.5 mW; recorded
 cluster_008,2026-12-21,both,clean_clone,76360f1,-,-,-,-,-,-,make signoff on a clean clone: both levels rebuilt to the same final DEF and netlist as tile_008 and cluster_008 (checksums equal; SPEF and GDS differ only in dates); its sign-off steps stopped at once because --record and --release were passed together
+tile_008,2026-12-21,mxu_tile,release,b98f1ca,0.024,0.000,0.009,0,0,5406,signoff run --release on the database of record (identical to the clean clone's rebuild): SIGNOFF PASS with 29 checks; release 1.0
+cluster_008,2026-12-21,mxu_cluster,release,b98f1ca,0.037,0.000,0.006,0,0,3151,signoff run --release on the database of record: SIGNOFF PASS with 30 checks, 18 recorded figures equal; 59 minutes at 12 threads; release 1.0 (commit d92eff7 names it)

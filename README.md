@@ -12,7 +12,15 @@ switched rail (VDD_TILE); the top is always on (VDD_AON).
 
 ![routed cluster (run cluster_008): eight tiles in two rows around the spine, the monitor keep-out a third of the way from the west edge](doc/images/cluster_routed.png)
 
-## Status
+## Status: release 1.0
+
+Release 1.0 is commit `d92eff7`. Its databases of record are those of run
+tile_008 and run cluster_008, which the flow of commit `76360f1` rebuilds
+from a clean clone to the same final DEF and netlists. The `--release` runs
+of both levels judged them with the files of commit `b98f1ca`, which
+`d92eff7` changes only in documents, run records, one code comment and the
+project's own pending row: SIGNOFF PASS, 29 checks for the tile and 30 for
+the top (runs/excerpts/release_1.0.txt).
 
 Both levels pass every check of the sign-off command on their routed
 databases: the tile on run tile_008 (SIGNOFF PASS in both modes, 28
@@ -21,7 +29,8 @@ passed every design check and failed only on four rows of `signoff/pending`
 that nothing failed under any more (slew, hold at the fast corner, the
 trunk's routing and DRC markers); the rows are removed. The top's
 `--release` run on the recorded figures is the sign-off of record for the
-top: RELEASE-STATUS. Every check of `make verify` passes on both final
+top: SIGNOFF PASS with 30 checks, the recorded figures among them. Every
+check of `make verify` passes on both final
 netlists. The RTL was frozen at `cfd7ada` and changed once since, with its
 reason (specification, "RTL freeze").
 
@@ -67,8 +76,8 @@ still to be shown.
 | power cycle | no unknown past a clamp, results equal to the model | 7 of 7 cases pass (three clamp phases, results held in the merge stages, a pending beat, a power-down over the register port, a rail fault), 18 minutes 7 at a time | `make verify-power-cycle`, cluster_008 netlists |
 | reset, scan | no unknown control output; every chain shifts and captures | pass; 10 cluster chains, 4 tile chains | `make verify-reset verify-scan`, cluster_008 |
 | UPF | every element and supply resolves | 31 of 31 items | `make verify-upf`, cluster_008 |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` TILE-RELEASE | tile_008 |
-| sign-off, top | SIGNOFF PASS | recording run: 25 checks pass, failures only on the four stale pending rows (removed); `--release` RELEASE-STATUS | cluster_008 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` SIGNOFF PASS, 29 checks | tile_008 |
+| sign-off, top | SIGNOFF PASS | `--release` SIGNOFF PASS, 30 checks (the recording run before it: 25 design checks pass, failures only on the four stale pending rows, removed) | cluster_008 |
 
 The figures of the top come from the recording run on commit `76360f1`'s
 database (runs/excerpts/cluster_008_signoff.txt), those of `make verify`
@@ -169,7 +178,8 @@ model's tests, the sign-off command's lock, design, bench, mutant and
 coverage checks at both levels, the RTL bench from random and all-ones
 register starts, the tile flow through global placement with its checks,
 the sign-off command's early checks of both levels, and the floorplan check
-of the placed tile. It took 18 minutes on a clean clone of commit `125cf40`.
+of the placed tile. It took 28 minutes on a clean clone of commit `d92eff7`,
+with a sign-off run sharing the machine (18 minutes alone on `125cf40`).
 
 `make signoff` runs outside CI. It takes both levels from their sources to
 GDS (`build/orfs/`), writes the tile's views, runs the tile's sign-off beside
