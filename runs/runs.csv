@@ -7,7 +7,7 @@ cluster_001,2026-12-20,mxu_cluster,synth,e312ac2,-,-,-,-,-,2049,flat synthesis o
 cluster_002,2026-12-20,mxu_cluster,place,e6f1a1e,-0.472,-13.283,-0.457,0,-,3060,early tile views from the tile's 3_place; scan_en held at 0 in func; all 48 failing endpoints at tile scan and reset pins (view) or scan_out; global route 0 overflow
 tile_004,2026-12-20,mxu_tile,cts,e312ac2,-0.039,-0.039,-0.028,-,-,5857,trial tree with stock settings; SDC read again in the tree hook; 9106 hold buffers and hold still open; utilization 67.3%
 tile_005,2026-12-20,mxu_tile,place,e312ac2,-0.001,-0.002,-0.002,-,-,4884,chains ordered by clock branch (25 crossings); utilization 61.7%
-tile_005,2026-12-20,mxu_tile,cts,e312ac2,-0.005,-0.005,0.014,-,-,5579,trial tree with stock settings; 4023 hold buffers, hold met; setup miss at the act_valid clock gate enable; utilization 65.7%
+tile_005,2026-12-20,mxu_tile,cts,e312ac2,-0.005,-0.005,0.014,-,-,5579,"trial tree with stock settings; 4023 hold buffers, hold met; setup miss at the act_valid clock gate enable; utilization 65.7%"
 tile_006,2026-12-20,mxu_tile,gp,c32f142,-0.084,-4.117,-,-,-,5270,make tile-ci on the current RTL (33331 cells): flow and CI check pass; early sdc fails for want of [[timing.port]] in signoff/mxu_tile.toml; utilization 61.5%
 tile_007,2026-12-20,mxu_tile,place,2a41dd9,-0.002,-0.004,-0.002,-,-,4936,RTL and settings of run 006 placed again; utilization 61.5%
 tile_007,2026-12-20,mxu_tile,cts,2a41dd9,-0.000,-0.000,0.015,-,-,5398,BUFx12 tree with M5 clock wires; banks on own buffers from the register root; latency 270-310 ps slow and 153-179 ps fast; 4618 hold buffers; utilization 64.6%
@@ -25,7 +25,7 @@ tile_008,2026-12-20,mxu_tile,route,7388210,-,-,-,0,0,5497,detailed route clean a
 tile_008,2026-12-20,mxu_tile,final,7388210,0.000,0.000,-,0,0,5497,RCX slow corner worst slack +23.6 ps; views written from 6_final one corner a session (clock tree path 205-254 ps slow)
 tile_008,2026-12-20,mxu_tile,signoff,7388210,0.024,0.000,0.009,0,0,5406,SIGNOFF FAIL only on three pending rows that no longer failed (removed) and the open record; 24 checks pass; power 26.2 mW
 cluster_004,2026-12-20,mxu_cluster,place,7388210,-0.136,-0.756,-,-,-,-,700 x 400 um on the tile 008 views after its tree; act_first through the accepted-beat incrementer -136 ps; floorplan check 13 of 13
-cluster_004,2026-12-20,mxu_cluster,cts,7388210,-0.139,-,-0.094,-,-,-,stopped by RSZ-0060 at 7427 hold buffers with -93.6 ps left at the merge stages; first put down to the clock-gated output stage, the same failure without the gates (cluster_005) came from the register tree
+cluster_004,2026-12-20,mxu_cluster,cts,7388210,-0.139,-,-0.094,-,-,-,"stopped by RSZ-0060 at 7427 hold buffers with -93.6 ps left at the merge stages; first put down to the clock-gated output stage, the same failure without the gates (cluster_005) came from the register tree"
 cluster_005,2026-12-20,mxu_cluster,place,659f7a7,-0.116,-7.701,-,-,-,-,output stage on enables; act_first to act_ready -116 ps through 280 ps of wire and eight gates
 cluster_005,2026-12-20,mxu_cluster,cts,a0955dc,-,-,-0.122,-,-,-,register leaf means 649-859 ps slow: the H-tree over the spine clocks its ends late; hold repair stopped; led to the leaf delay chains
 cluster_006,2026-12-20,mxu_cluster,place,fe04ef2,-0.104,-0.197,-,-,-,3170,700 x 400 um on the routed tile 008 views; worst at scan_out[4] against the old 400 ps functional scan bound (now 100 ps); floorplan check 13 of 13
@@ -35,22 +35,30 @@ cluster_006,2026-12-20,mxu_cluster,route,bb18a73,-,-,-,0,0,3666,detailed route c
 cluster_006,2026-12-20,mxu_cluster,final,bb18a73,-0.030,-0.840,-0.001,0,0,3769,flow's final report (two corners in one session) -29.7 ps at res_ready into the output stage's enables; GDS with the tiles merged
 cluster_006,2026-12-20,mxu_cluster,signoff,bb18a73,0.001,0.000,-0.010,0,0,3230,SIGNOFF FAIL: 21 checks pass (DRC and LVS among them); gatesim (tile reset at the first edge) grid (clamp supplies) ir (could not run) slack (hold -9.8 ps FF) clocks (one leaf 68.7 ps) electrical (test_mode) record; 222.8 mW
 cluster_006,2026-12-20,mxu_cluster,eco,dd63060,-0.001,-0.001,-0.004,0,-,-,make cluster-eco on a copy: test_mode tree; 190 hold buffers; 395 nets routed again in 30 minutes; --only checks: hold -4.2 ps (85 endpoints) setup -1.2 ps (1) slew 89 pins; grid structure crossings pass
-cluster_006,2026-12-20,mxu_cluster,eco-ir,dd63060,-,-,-,-,-,-,signoff --only power,ir on the ECO trial's copy: VDD_TILE passes; VDD_AON 2.35% and VSS 2.41% against the cluster's 1.8% share; combined VDD_TILE 1.75% and VDD_AON 2.93% at 1.25 times the workload's power
+cluster_006,2026-12-20,mxu_cluster,eco-ir,dd63060,-,-,-,-,-,-,"signoff --only power,ir on the ECO trial's copy: VDD_TILE passes; VDD_AON 2.35% and VSS 2.41% against the cluster's 1.8% share; combined VDD_TILE 1.75% and VDD_AON 2.93% at 1.25 times the workload's power"
 tile_008,2026-12-20,mxu_tile,signoff,47682b0,0.024,0.000,0.009,0,0,5406,sign-off again on the new limits (outline goal; SRAM adder 2.55 mW) and the final bench: SIGNOFF PASS with 28 checks; power 26.4 mW; recorded
 cluster_007,2026-12-20,mxu_cluster,place,1b411ac,0.067,0.000,-,-,-,3152,RTL with the sequencer's asynchronous reset; grid with the south feed and the 1.8 um strap halo; 23 flops outside the scan chains
-cluster_007,2026-12-20,mxu_cluster,cts,1b411ac,0.002,0.000,0.010,-,-,3312,designed trunk: 48 trunk and 5 trim buffers, 120 leaf chains, 8 balance buffers; register skew 34/29/29 ps slow/typ/fast; tiles -3.0 to -0.5 ps from the register mean; 2156 hold buffers
+cluster_007,2026-12-20,mxu_cluster,cts,1b411ac,0.002,0.000,0.010,-,-,3312,"designed trunk: 48 trunk and 5 trim buffers, 120 leaf chains, 8 balance buffers; register skew 34/29/29 ps slow/typ/fast; tiles -3.0 to -0.5 ps from the register mean; 2156 hold buffers"
 cluster_007,2026-12-20,mxu_cluster,grt,1b411ac,0.003,0.000,0.010,0,-,3509,global route in 1.5 minutes with no overflow; 766 hold buffers in the capped repair; 565844 um
 cluster_007,2026-12-20,mxu_cluster,route,1b411ac,-,-,-,0,9,3572,detailed route in 99 minutes and 64 iterations: 7437 markers after the first; 9 rectangle-only markers on two trunk nets with the double-width rule were left; 526178 um
 cluster_007,2026-12-20,mxu_cluster,final,1b411ac,0.022,0.000,-,0,9,3572,flow's final report +22.1 ps; GDS with the tiles merged; ECO stage next
 cluster_007,2026-12-20,mxu_cluster,eco,4ffb3f7,-,-,-,-,76,-,make cluster-eco: design stage 423 slew buffers at a 30% margin and 2 nets with routing violations; hold at FF alone -17.4 ps (627 endpoints) -> +4.0 ps with 1407 buffers; setup and shift clean; detailed route of 3642 nets stopped after 6 passes at 76 markers and 33 GB; not applied
-cluster_007,2026-12-20,mxu_cluster,signoff,1b411ac,0.028,0.000,-0.001,0,71,3032,SIGNOFF FAIL before the ECO: 20 checks pass; gatesim 22 of 22, grid, clocks and ir pass (rows removed); drc and routing on the trunk's double-width rule; hold -1.05 ps FF (3); slew 112/87/161; stale crossing entry (corrected); 223.4 mW; recorded
-tile_008,2026-12-20,mxu_tile,release,648841a,0.024,0.000,0.009,0,0,5406,signoff run --release on the database of record: SIGNOFF PASS with 29 checks, the recorded figures among them
+cluster_007,2026-12-20,mxu_cluster,signoff,1b411ac,0.028,0.000,-0.001,0,71,3032,"SIGNOFF FAIL before the ECO: 20 checks pass; gatesim 22 of 22, grid, clocks and ir pass (rows removed); drc and routing on the trunk's double-width rule; hold -1.05 ps FF (3); slew 112/87/161; stale crossing entry (corrected); 223.4 mW; recorded"
+tile_008,2026-12-20,mxu_tile,release,648841a,0.024,0.000,0.009,0,0,5406,"signoff run --release on the database of record: SIGNOFF PASS with 29 checks, the recorded figures among them"
 cluster_008,2026-12-20,mxu_cluster,cts,626e27a,-,-,-,-,-,-,tree stage again on the placement of run cluster_007 with the spacing-only trunk rule; balance at the mean of slow and fast: tiles +6.5 to +10.1 ps (slow) and -13.3 to -16.1 ps (fast) from the registers' mean; 1131 hold buffers (2156 in cluster_007)
 cluster_008,2026-12-20,mxu_cluster,grt,626e27a,0.001,0.000,0.015,0,-,-,global route with a 30% slew and capacitance margin (159 + 451 buffers) and a 15 ps hold margin (1859 hold buffers); both corners loaded; 19 minutes
-cluster_008,2026-12-20,mxu_cluster,route,626e27a,-,-,-,0,0,-,detailed route in 42.6 minutes and 15 iterations with no marker left (cluster_007: 99 minutes, 64 iterations, 9 left)
+cluster_008,2026-12-20,mxu_cluster,route,626e27a,-,-,-,0,0,-,"detailed route in 42.6 minutes and 15 iterations with no marker left (cluster_007: 99 minutes, 64 iterations, 9 left)"
 cluster_008,2026-12-20,mxu_cluster,final,626e27a,0.033,0.000,-,0,0,-,flow's final report +33.1 ps; GDS with the tiles merged
-cluster_008,2026-12-21,mxu_cluster,eco,76360f1,0.036,0.000,0.006,-,0,-,make cluster-eco: 2 slew pins over 320 ps (31 at the 15% margin) repaired with 30 buffers; no hold or setup miss at FF or SS in either mode; route: first session stopped at DRT-1231 on an untouched scan enable, second session routed 61 nets clean in 34 minutes
-cluster_008,2026-12-21,mxu_cluster,signoff,76360f1,0.037,0.000,0.006,0,0,3151,signoff run --record after the ECO: 25 checks pass; failed only on the four pending rows that nothing failed under any more (slew, hold FF, routing rules, DRC; removed); 223.5 mW; recorded
+cluster_008,2026-12-21,mxu_cluster,eco,76360f1,0.036,0.000,0.006,-,0,-,"make cluster-eco: 2 slew pins over 320 ps (31 at the 15% margin) repaired with 30 buffers; no hold or setup miss at FF or SS in either mode; route: first session stopped at DRT-1231 on an untouched scan enable, second session routed 61 nets clean in 34 minutes"
+cluster_008,2026-12-21,mxu_cluster,signoff,76360f1,0.037,0.000,0.006,0,0,3151,"signoff run --record after the ECO: 25 checks pass; failed only on the four pending rows that nothing failed under any more (slew, hold FF, routing rules, DRC; removed); 223.5 mW; recorded"
 cluster_008,2026-12-21,both,clean_clone,76360f1,-,-,-,-,-,-,make signoff on a clean clone: both levels rebuilt to the same final DEF and netlist as tile_008 and cluster_008 (checksums equal; SPEF and GDS differ only in dates); its sign-off steps stopped at once because --record and --release were passed together
 tile_008,2026-12-21,mxu_tile,release,b98f1ca,0.024,0.000,0.009,0,0,5406,signoff run --release on the database of record (identical to the clean clone's rebuild): SIGNOFF PASS with 29 checks; release 1.0
-cluster_008,2026-12-21,mxu_cluster,release,b98f1ca,0.037,0.000,0.006,0,0,3151,signoff run --release on the database of record: SIGNOFF PASS with 30 checks, 18 recorded figures equal; 59 minutes at 12 threads; release 1.0 (commit d92eff7 names it)
+cluster_008,2026-12-21,mxu_cluster,release,b98f1ca,0.037,0.000,0.006,0,0,3151,"signoff run --release on the database of record: SIGNOFF PASS with 30 checks, 18 recorded figures equal; 59 minutes at 12 threads; release 1.0 (commit d92eff7 names it)"
+tile_009,2026-12-21,mxu_tile,final,01e5c31,-,-,-,0,0,-,make signoff --record on a clean clone: tile flow to GDS in 67.0 minutes at 8 threads; 6_final.def 6_final.v and 6_final.sdc equal to tile_008's (sha256)
+tile_009,2026-12-21,mxu_tile,signoff,01e5c31,0.024,0.000,0.009,0,0,5406,signoff run --record inside make signoff (6 threads beside the top's flow; 19.4 minutes): SIGNOFF PASS with 27 checks; lock N/A (no locked limits beside the clone); recorded figures unchanged
+tile_009,2026-12-21,mxu_tile,release,01e5c31,0.024,0.000,0.009,0,0,5406,signoff run --release on the clone's database with the locked limits beside it: SIGNOFF PASS with 29 checks; lock 2 of 2 and record 17 of 17
+cluster_009,2026-12-21,mxu_cluster,final,01e5c31,-,-,-,0,0,-,make signoff: top flow to GDS in 81.0 minutes (global route 22.4; detailed route 46.3 and 15 iterations to no marker); 5_2_route.odb equal to cluster_008's (sha256)
+cluster_009,2026-12-21,mxu_cluster,eco,01e5c31,-,-,-,-,0,-,make cluster-eco in 50.4 minutes: the same 30 slew buffers; first route session stopped at DRT-1231 on the same pin as cluster_008; second session clean in 32 minutes; 6_final.def and 6_final.v equal to cluster_008's (sha256)
+cluster_009,2026-12-21,mxu_cluster,signoff,01e5c31,0.037,0.000,0.006,0,0,3151,signoff run --record inside make signoff (8 threads; 68.5 minutes): SIGNOFF PASS with 29 checks; lock 2 of 2; 223.5 mW; recorded figures unchanged
+cluster_009,2026-12-21,both,verify,01e5c31,0.024,0.000,0.006,-,-,-,make -k verify inside make signoff in 49.5 minutes: every check passes and every verdict line equals cluster_008's (power cycle 7 of 7; flat timing both modes and corners; drop at 1.25 times VDD_TILE 1.912% VDD_AON 0.987% VSS 1.726%; UPF 31 of 31)
+cluster_009,2026-12-21,both,make_signoff,01e5c31,-,-,-,-,-,-,one make signoff SIGNOFF_FLAGS=--record on a clean clone: exit status 0 in 317.9 minutes; SIGNOFF PASS at both levels; release 1.1

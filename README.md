@@ -12,88 +12,80 @@ switched rail (VDD_TILE); the top is always on (VDD_AON).
 
 ![routed cluster (run cluster_008): eight tiles in two rows around the spine, the monitor keep-out a third of the way from the west edge](doc/images/cluster_routed.png)
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is commit `d92eff7`. Its databases of record are those of run
-tile_008 and run cluster_008, which the flow of commit `76360f1` rebuilds
-from a clean clone to the same final DEF and netlists. The `--release` runs
-of both levels judged them with the files of commit `b98f1ca`, which
-`d92eff7` changes only in documents, run records, one code comment and the
-project's own pending row: SIGNOFF PASS, 29 checks for the tile and 30 for
-the top (runs/excerpts/release_1.0.txt).
+Release 1.1 is commit `01e5c31` (its design, flow and constraint files are
+those of release 1.0, commit `d92eff7`). One `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of that commit, with an empty
+`build` folder, rebuilt both levels to GDS, ran the top's ECO, ran the
+sign-off command at both levels and then `make verify`, and exited with
+status 0 in 318 minutes (runs tile_009 and cluster_009; record
+runs/cluster_009_make_signoff.rst, verdict lines in
+runs/excerpts/cluster_009_make_signoff.txt):
 
-Both levels pass every check of the sign-off command on their routed
-databases: the tile on run tile_008 (SIGNOFF PASS in both modes, 28
-checks, and `--release`), the top on run cluster_008, whose recording run
-passed every design check and failed only on four rows of `signoff/pending`
-that nothing failed under any more (slew, hold at the fast corner, the
-trunk's routing and DRC markers); the rows are removed. The top's
-`--release` run on the recorded figures is the sign-off of record for the
-top: SIGNOFF PASS with 30 checks, the recorded figures among them. Every
-check of `make verify` passes on both final
-netlists. The RTL was frozen at `cfd7ada` and changed once since, with its
-reason (specification, "RTL freeze").
+* tile: SIGNOFF PASS, 27 checks, in both modes. The sign-off command found
+  no locked limits beside the clone, so that run did not compare them; the
+  tile's `--release` run on the same clone then gave SIGNOFF PASS with 29
+  checks, the lock and the record check (17 of 17 items) among them.
+* top: SIGNOFF PASS, 29 checks, in both modes, the lock among them.
+* `make verify`: every check passes: reset; scan through 4 tile and 10 cluster chains; power cycle 7 of 7; flat timing in both modes at both corners (hold +6.2 ps at FF, +26.7 ps out of the tiles); the measures; drop at 1.25 times VDD_TILE 1.91%, VDD_AON 0.99%, VSS 1.73%; UPF 31 of 31.
 
-Run cluster_008 rebuilt the top from the tree stage on the placement of run
-cluster_007 (its inputs unchanged), with the spacing-only trunk rule, the
-balance at the mean of the slow and fast corners and margins at global
-route; its record is runs/cluster_008_closure.rst. The flow files are those
-of commit `626e27a`, and `76360f1` for the ECO's route stage. A
-`make signoff` on a clean clone of those commits rebuilt both levels to the
-same final DEF and netlists as the databases of record (tile_008 and
-cluster_008; checksums equal, SPEF and GDS differing only in their dates),
-but its own sign-off steps stopped at once, because `--record` and
-`--release` were passed together, which the command refuses; the sign-off
-runs and `make verify` were then run on the databases of record. One
-`make signoff` that passes end to end from a clean checkout is therefore
-still to be shown.
+Its databases are the databases of record. They are the same files as
+those of runs tile_008 and cluster_008 (final DEF, netlists and the routed
+database hash equal), so the flow repeats exactly at 8 threads, and the
+recorded figures in runs/signoff.csv did not change. The RTL was frozen at
+`cfd7ada` and changed once since, with its reason (specification, "RTL
+freeze").
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | 256 products per cycle | 256, exactly 512 cycles a pass with alternating directions | bench `test=workload` |
 | testbench | every run passes | 15 of 15 runs on the RTL; 44 of 44 from random and all-ones starts | sign-off `bench`; `random_start.sh` in CI |
 | mutants, coverage | the specification's bars | both levels pass | sign-off, in CI |
-| gate-level simulation | every run passes | tile 22 of 22, top 22 of 22 | sign-off `gatesim`, tile_008 and cluster_008 |
+| gate-level simulation | every run passes | tile 22 of 22, top 22 of 22 | sign-off `gatesim`, tile_009 and cluster_009 |
 | size | 26,000 cells a tile and 14,000 for the top planned; ceilings 52,000 and 28,000 | 33,176 and 16,824 cells synthesized (specification, "Size parameter") | sign-off `size` |
-| tile outline | 148 x 140 um goal | 148 x 140 um (20,720 um2) | tile_008 |
-| tile utilization | 54% | 55.4% routed | own measure, tile_008 |
-| cluster outline | 280,000 um2 goal, about 2:1 | 700 x 400 um, 14 bump columns, 9 bump rows | cluster_008 |
-| channels | at most 12 um | 11.98 um | own measure, cluster_008 |
-| monitor keep-out | 30 x 30 um, nothing below M8 | no cell, signal wire or supply shape below M8 | own measure, cluster_008 |
+| tile outline | 148 x 140 um goal | 148 x 140 um (20,720 um2) | tile_009 |
+| tile utilization | 54% | 55.4% routed | own measure, tile_009 |
+| cluster outline | 280,000 um2 goal, about 2:1 | 700 x 400 um, 14 bump columns, 9 bump rows | cluster_009 |
+| channels | at most 12 um | 11.98 um | own measure, cluster_009 |
+| monitor keep-out | 30 x 30 um, nothing below M8 | no cell, signal wire or supply shape below M8 | own measure, cluster_009 |
 | SLVT share | at most 25% of cells | tile 2.6%, top 0% | own measure |
-| activation latency | at most 4 cycles | 4 register stages to every tile's segment queue | own measure, cluster_008 |
-| core clock, tile | 1.111 ns at SS 0.63 V 100 C, 5% derates | setup +23.6 ps, hold +9.0 ps, every corner and mode | tile_008 sign-off |
-| core clock, top | the same | setup +36.5 ps at SS, hold +6.2 ps at FF, every corner and mode | cluster_008 sign-off |
-| flat timing | met across both levels | met in both modes at both corners: setup +23.6 ps (inside a tile), hold +6.2 ps; out of the tiles +26.7 ps hold at FF | own script, cluster_008 |
-| clock tree, top | balanced to the tiles | trunk and local trees; the sign-off `clocks` check passes (16 items); tiles +6.5 to +10.1 ps late at slow and 13.3 to 16.1 ps early at fast against the registers' mean | cluster_008 |
+| activation latency | at most 4 cycles | 4 register stages to every tile's segment queue | own measure, cluster_009 |
+| core clock, tile | 1.111 ns at SS 0.63 V 100 C, 5% derates | setup +23.6 ps, hold +9.0 ps, every corner and mode | tile_009 sign-off |
+| core clock, top | the same | setup +36.5 ps at SS, hold +6.2 ps at FF, every corner and mode | cluster_009 sign-off |
+| flat timing | met across both levels | met in both modes at both corners: setup +23.6 ps (inside a tile), hold +6.2 ps; out of the tiles +26.7 ps hold at FF | own script, cluster_009 |
+| clock tree, top | balanced to the tiles | trunk and local trees; the sign-off `clocks` check passes (16 items); tiles +6.5 to +10.1 ps late at slow and 13.3 to 16.1 ps early at fast against the registers' mean | cluster_009 |
 | slew | 320 ps on data, 60 ps on clock pins | met at every corner, both levels | sign-off `electrical` |
 | routing | clean | no marker at either level | sign-off `routing` |
-| DRC, LVS | clean | both pass at both levels (the top with the tiles' GDS merged; DRC on 560 of 2,800 windows, drawn by the command) | sign-off, tile_008 and cluster_008 |
+| DRC, LVS | clean | both pass at both levels (the top with the tiles' GDS merged; DRC on 560 of 2,800 windows, drawn by the command) | sign-off, tile_009 and cluster_009 |
 | IR drop, each level's share | tile 0.6%, cluster grid 1.8% | tile VDD 0.21%, VSS 0.19%; cluster VDD_TILE 1.32%, VDD_AON 0.79%, VSS 1.19% | sign-off `ir` |
-| IR drop, both levels at 1.25 times | 3% on VDD_TILE and VDD_AON | VDD_TILE 1.91% (margin 1.09%), VDD_AON 0.99% (margin 2.01%); VSS 1.73% | `make ir-maps`, tile_008 and cluster_008 |
+| IR drop, both levels at 1.25 times | 3% on VDD_TILE and VDD_AON | VDD_TILE 1.91% (margin 1.09%), VDD_AON 0.99% (margin 2.01%); VSS 1.73% | `make ir-maps`, tile_009 and cluster_009 |
 | SRAM power | at least 5 mW a macro | 5.01 to 5.12 mW (Liberty figure and the specification's 2.55 mW adder); estimates, on the SRAM's typical-only view | `make ir-maps` |
 | power | | tile 26.4 mW; cluster 223.5 mW on the workload | sign-off `power` |
-| power cycle | no unknown past a clamp, results equal to the model | 7 of 7 cases pass (three clamp phases, results held in the merge stages, a pending beat, a power-down over the register port, a rail fault), 18 minutes 7 at a time | `make verify-power-cycle`, cluster_008 netlists |
-| reset, scan | no unknown control output; every chain shifts and captures | pass; 10 cluster chains, 4 tile chains | `make verify-reset verify-scan`, cluster_008 |
-| UPF | every element and supply resolves | 31 of 31 items | `make verify-upf`, cluster_008 |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` SIGNOFF PASS, 29 checks | tile_008 |
-| sign-off, top | SIGNOFF PASS | `--release` SIGNOFF PASS, 30 checks (the recording run before it: 25 design checks pass, failures only on the four stale pending rows, removed) | cluster_008 |
+| power cycle | no unknown past a clamp, results equal to the model | 7 of 7 cases pass (three clamp phases, results held in the merge stages, a pending beat, a power-down over the register port, a rail fault), 20 minutes 7 at a time | `make verify-power-cycle`, cluster_009 netlists |
+| reset, scan | no unknown control output; every chain shifts and captures | pass; 10 cluster chains, 4 tile chains | `make verify-reset verify-scan`, cluster_009 |
+| UPF | every element and supply resolves | 31 of 31 items | `make verify-upf`, cluster_009 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`--record`; the lock not compared, no locked limits beside the clone); `--release` on the same clone SIGNOFF PASS, 29 checks, the lock and the record check (17 of 17 items) among them | tile_009 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`, the lock among them); release 1.0's `--release` run on the same database: SIGNOFF PASS, 30 checks, 18 recorded figures equal | cluster_009; cluster_008 |
 
-The figures of the top come from the recording run on commit `76360f1`'s
-database (runs/excerpts/cluster_008_signoff.txt), those of `make verify`
-from runs/excerpts/cluster_008_verify.txt.
+The figures come from run cluster_009 (commit `01e5c31`): those of the
+sign-off command from its recording runs (runs/excerpts/cluster_009_make_signoff.txt),
+those of `make verify` from the same run (runs/excerpts/cluster_009_verify.txt).
+The top's worst setup path runs from `res_ready` into the output head
+registers: +36.5 ps at SS, where run cluster_006 had about 1 ps on the same
+path into the head registers' load enables.
 
 ## Open items
 
-* One `make signoff` that passes end to end on a clean checkout: the clean
-  clone's run rebuilt identical databases, but its sign-off steps were
-  refused (the two flags together), so the sign-off runs and `make verify`
-  ran separately on the same databases.
+* Nothing of the requirements is open: signoff/pending is empty, and both
+  levels and `make verify` pass from one `make signoff` on a clean checkout
+  (run cluster_009).
 * Weaknesses found by reasoning or by probes:
   * The ECO's detailed routing can stop on a pin that has lost its access
     point (DRT-1231) on a net it did not touch; `make cluster-eco-route`
     then routes that net afresh in a new session, which took 34 minutes on
-    run cluster_008. The cause in the router is not known.
+    run cluster_008 and 32 on run cluster_009 (the same pin both times). The
+    cause in the router is not known.
   * The west-edge stream pins on M4 lie 0.25 um from the via stacks of the
     first M5 supply strap; detailed routing spends about ten iterations on
     them (run cluster_008: 107 to 43 markers over iterations 5 to 14) before
@@ -191,12 +183,15 @@ drop maps and the UPF check. It writes each stage's wall time to
 `build/signoff_stages.csv` and fails when a level or a check fails.
 `SIGNOFF_FLAGS=--record` records both levels' figures in runs/signoff.csv;
 `--release` then judges a release against them, in a run of its own (the
-command refuses the two together). Stage times on the clean clone's run
-(commit `76360f1`, 8 threads a flow): tile flow 60 minutes, tile views
-1.4 minutes, top flow 77 minutes (tree 2.5, global route 19, detailed route
-43), top ECO 52 minutes (two route sessions); on the databases of record
-the top's sign-off took 76 minutes and `make verify` 46, the tile's
-sign-off 16 minutes beside the top's flow.
+command refuses the two together). The sign-off command compares the
+locked limits only where it finds them beside the checkout; elsewhere its
+lock check reads N/A, which is no comparison, so run it from a checkout that
+has them beside it. Stage times of run cluster_009 (`make signoff` on a
+clean clone of commit `01e5c31`, 8 threads a flow, 6 for the tile's sign-off beside the
+top's flow): tile flow 67.0 minutes, tile views 1.6, tile sign-off 19.4,
+top flow 81.0 (tree 3.2, global route 22.4, detailed route 46.3), top ECO
+50.4 (two route sessions), top sign-off 68.5, `make verify` 49.5; 318 minutes
+in all.
 
 Other targets: `make cases` regenerates the testbench's case files;
 `make tile-place` and `make cluster-place` run each level through
