@@ -77,7 +77,7 @@ path into the head registers' load enables.
 
 ## Open items
 
-* Nothing of the requirements is open: signoff/pending is empty, and both
+* No sign-off item is open: signoff/pending is empty, and both
   levels and `make verify` pass from one `make signoff` on a clean checkout
   (run cluster_009).
 * Weaknesses found by reasoning or by probes:
