@@ -170,8 +170,8 @@ model's tests, the sign-off command's lock, design, bench, mutant and
 coverage checks at both levels, the RTL bench from random and all-ones
 register starts, the tile flow through global placement with its checks,
 the sign-off command's early checks of both levels, and the floorplan check
-of the placed tile. It took 28 minutes on a clean clone of commit `d92eff7`,
-with a sign-off run sharing the machine (18 minutes alone on `125cf40`).
+of the placed tile. It took 20 minutes on a clean clone of commit
+`d612ccc` with an empty HOME, the machine otherwise idle (8 steps pass).
 
 `make signoff` runs outside CI. It takes both levels from their sources to
 GDS (`build/orfs/`), writes the tile's views, runs the tile's sign-off beside
