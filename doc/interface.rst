@@ -131,7 +131,7 @@ it offered the last beat of a pass, whether or not that beat was taken, and
 in the cycle after the first beat of a pass was taken. After run is enabled, the cluster accepts beats and discards them
 until the first beat whose ``act_first`` is high. Each discarded beat
 increments the register ``DISCARDS``. Discarded beats take no room in the
-queues, so they can be accepted in every cycle.
+queues, so with nothing queued they can be accepted in every cycle.
 
 Weight-load stream (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,6 +358,9 @@ Registers
      - R
      - 0x4D58_0020: identifier 0x4D58 and P = 32 in bits [7:0]
 
+Bits that the field tables below do not list read as 0 and ignore writes.
+A write of 1 to ``CTRL.pending`` is ignored too.
+
 ``CTRL`` fields:
 
 .. list-table::
@@ -379,7 +382,8 @@ Registers
        state
    * - 31
      - ``pending``
-     - 0
+     - 0, or 1 after a fabric reset that cut a command's handshake, until
+       the rule in "Commands" clears it
      - read only: a command has been written and not yet taken by the core
        domain
 
@@ -396,13 +400,16 @@ Registers
      - the sequencer is in its on state; streams may run
    * - 1
      - ``in_transition``
-     - the sequencer is powering the tiles up or down
+     - the sequencer is in a state other than ``OFF`` and ``ON`` (it reads 0
+       while the sequencer waits in ``OFF`` for ``rail_good`` low)
    * - 2
      - ``rail_req``
      - the value driven on ``rail_req``
    * - 3
      - ``rail_good``
-     - ``rail_good`` as synchronized into the core domain
+     - ``rail_good`` as synchronized into the core domain; the synchronizer
+       has no reset, so the field shows the pin again as soon as a core
+       reset ends
    * - 4
      - ``busy``
      - a pass is in flight
@@ -455,18 +462,26 @@ later. The four cycles are there for a request cut short by a fabric reset,
 which the core domain can still acknowledge about three cycles later. That
 acknowledge must not be taken for the next command's. A second command while
 one is pending is answered with ERROR and dropped. The core domain applies a
-command in a single cycle:
+command at the third ``clk_core`` edge after the ``clk_fab`` edge that ends
+the write's data phase, or one edge later when the request reaches the
+synchronizer too close to a ``clk_core`` edge. Where the rules below and
+under "Registers" speak of a command's core cycle, they mean the cycle that
+ends at this edge. The command takes effect in that single cycle:
 
 * ``CTRL`` with ``power_on`` 1: the sequencer powers the tiles up from off.
   In any other state the request is kept and acted on when the sequencer
   reaches off or on.
 * ``CTRL`` with ``power_on`` 0: the tiles power down (from on) or stay off.
-  Run-enable is cleared.
-* ``CTRL`` with ``run_enable`` 1: taken only while the tiles are on; the
+  Run-enable is cleared, and ``power_on`` 0 overrides the ``run_enable``
+  bit of the same write (``DISCARDS`` is kept).
+* ``CTRL`` with ``run_enable`` 1: taken only if the sequencer is in ``ON``
+  in the cycle that applies it; a command applied in ``RELEASE`` is dropped
+  without any sign, so software waits for ``STATUS.tiles_on`` first. The
   discard counter is cleared and the cluster discards beats until
   ``act_first``. Writing 1 while run is already enabled changes nothing.
   Writing 1 while a pass stopped by an earlier 0 is still being finished
-  lets that pass go on: nothing is discarded and the count is not restarted.
+  lets that pass go on: nothing is discarded and the pass's beat count is
+  not restarted, while ``DISCARDS`` is cleared as for any enable.
 * ``CTRL`` with ``run_enable`` 0: the cluster stops accepting activation
   beats at the next pass boundary. A pass of which some beats were accepted
   is taken to its end first, so no pass is ever left half sent.

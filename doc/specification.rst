@@ -690,10 +690,10 @@ overridden by ``test_mode``). The table gives the outputs during each state.
 ``rail_good`` here is the synchronized value. The edge that enters
 ``CLAMP`` also clears the ready registers of both input streams and the east
 output buffer. The edge that leaves ``CLAMP`` clears every other valid bit of
-the top's activation, weight and result pipelines, and ``abandoned`` is set in
-``CLAMP`` if a pass is still in flight. If ``rail_good`` is low in ``WAKE``,
-``RELEASE`` or ``ON``, the sequencer sets ``rail_fault`` and goes to ``CLAMP``
-in the next cycle. Power-on and run-enable are cleared when the sequencer
+the top's activation, weight and result pipelines, and sets ``abandoned`` if
+a pass is still in flight in ``CLAMP``. If ``rail_good`` is low in ``WAKE``,
+``RELEASE`` or ``ON``, the sequencer goes to ``CLAMP`` at the next edge, and
+that edge sets ``rail_fault``. Power-on and run-enable are cleared when the sequencer
 leaves ``ON`` and on a rail fault, so the sequencer does not retry by itself.
 A power-on command taken in the same cycle keeps power-on set, and the
 sequencer then powers up again from ``OFF`` ("Mondulkiro-MXU interface",
