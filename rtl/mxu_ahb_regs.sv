@@ -2,7 +2,8 @@
 // Transfers complete with no wait state, or with the two-cycle ERROR response.
 // Writes to CTRL and EVENTS become commands to the core domain through the
 // handshake; reads of core state come through a two-flop synchronizer per bit.
-// The slave leaves reset through the first cycle of an ERROR response.
+// The slave leaves reset through the first cycle of an ERROR response, while
+// an IDLE or BUSY data phase always gets a zero-wait OKAY.
 module mxu_ahb_regs
   import mxu_pkg::*;
 (
@@ -43,6 +44,7 @@ module mxu_ahb_regs
   logic        first_error_cycle;
   logic        response_ready;
   logic        response_error;
+  logic        idle_phase;
   logic        command_phase;
   logic        command_target;
   logic [31:0] read_value;
@@ -86,7 +88,8 @@ module mxu_ahb_regs
 
   // Response. The reset value is the first ERROR cycle, masked until the
   // reset has ended. A high ahb_hready in a first ERROR cycle means the data
-  // phase on the bus is another slave's, so the second cycle is dropped.
+  // phase on the bus is another slave's, or an IDLE or BUSY, so the second
+  // cycle is dropped.
   assign first_error_cycle = !response_ready && response_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,8 +108,17 @@ module mxu_ahb_regs
     end
   end
 
-  assign ahb_hreadyout = response_ready;
-  assign ahb_hresp = response_error && rst_n;
+  // The data phase of an IDLE or BUSY to this slave is recorded without the
+  // reset, so that a master parked on the slave is never stalled or refused
+  // by a fabric reset. Any start value is replaced at the first ahb_hready.
+  always_ff @(posedge clk) begin
+    if (ahb_hready) begin
+      idle_phase <= ahb_hsel && !ahb_htrans[1];
+    end
+  end
+
+  assign ahb_hreadyout = response_ready || idle_phase;
+  assign ahb_hresp = response_error && rst_n && !idle_phase;
 
   // data phase
   always_ff @(posedge clk) begin

@@ -57,9 +57,17 @@ module mxu_result_output
   always_ff @(posedge clk) begin
     if (clear) begin
       west_take <= 1'b0;
-      word_sent <= 1'b0;
     end else begin
       west_take <= west_next && (held_next < 2'd2);
+    end
+  end
+
+  // A word sent in the last cycle before the clamp still leaves the cluster
+  // and must reach the count of words owed, so only the reset clears this.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_sent <= 1'b0;
+    end else begin
       word_sent <= sent;
     end
   end
