@@ -32,9 +32,9 @@ module mxu_act_operand
   // Four entries keep the stream ahead of the lanes. An entry is freed in
   // the cycle before its strip's first products, five cycles after the strip
   // was selected, and the credit pulses in the next cycle. The strip four
-  // segments on is selected 16 cycles after this one, so the lanes never wait
-  // while the credit pulse brings that segment's second beat into the queue
-  // within ten cycles. The top's round trip is about seven.
+  // segments on is selected 16 cycles after this one (32 at P = 16), so the
+  // lanes never wait while the credit pulse brings that segment's second beat
+  // into the queue within ten cycles. The top's round trip is about seven.
   localparam int DEPTH = ACT_QUEUE_SEGMENTS;
   localparam int POINTER_BITS = $clog2(DEPTH);
 

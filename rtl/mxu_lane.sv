@@ -1,48 +1,73 @@
-// Dot-product lane: 16 INT8 products a cycle over two strip rows.
-// The lane reads by column halves (first row low, second row low, first row
-// high, second row high). The first stage selects the operands, forms the
-// Baugh-Wooley partial products of all 16 products and compresses them to
-// 12 rows, the second compresses to two rows and the third adds them. On a
-// high half the second stage also takes the low half of the same row, which
-// is then in the sum register, so that the sum register gets the block
-// product.
-module mxu_lane (
-  input  logic               clk,
-  input  logic               scan_en,
-  input  logic [255:0]       first_row,
-  input  logic [255:0]       second_row,
-  input  logic [255:0]       segment_data,
-  // one-hot: first low, second low, first high, second high
-  input  logic [3:0]         operand_select,
-  input  logic               product_load,
-  input  logic               tree_load,
-  input  logic               tree_high,
-  input  logic               sum_load,
-  output logic signed [20:0] lane_sum
+// Dot-product lane: 16 INT8 products a cycle over two strip rows (8 at
+// P = 16). The lane reads by column halves (first row low, second row low,
+// first row high, second row high), or at P = 16 by column quarters in the
+// same order. The first stage selects the operands, forms the Baugh-Wooley
+// partial products of all its products and compresses them, the second
+// compresses to two rows and the third adds them. On every part but a row's
+// first, the second stage also takes the row's sum so far, which is then in
+// the sum register, so that the sum register ends with the block product.
+module mxu_lane
+  import mxu_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    scan_en,
+  input  logic [255:0]            first_row,
+  input  logic [255:0]            second_row,
+  input  logic [255:0]            segment_data,
+  // one-hot: first low, second low, first high, second high (at P = 16,
+  // first and second row of each quarter in turn)
+  input  logic [STRIP_CYCLES-1:0] operand_select,
+  input  logic                    product_load,
+  input  logic                    tree_load,
+  input  logic                    tree_high,
+  input  logic                    sum_load,
+  output logic signed [20:0]      lane_sum
 );
 
   localparam int WIDTH = 21;
-  localparam int PRODUCT_ROWS = 16 * 8 + 1;
-  localparam int STAGE_ROWS = 12;
+  localparam int PRODUCT_ROWS = LANE_PRODUCTS * 8 + 1;
+
+  // At P = 16 the first stage keeps the six compressor levels of P = 32,
+  // which leave 7 of the 65 rows.
+  localparam int STAGE_ROWS = (LANE_PRODUCTS == 16) ? 12 : 7;
 
   // Each product contributes 2^8 - 2^15 besides its rows, so the 16 add up to
-  // 2^12 - 2^19, kept modulo 2^21.
-  localparam logic [WIDTH-1:0] PRODUCT_CONSTANT = 21'h18_1000;
+  // 2^12 - 2^19 (8 to 2^11 - 2^18), kept modulo 2^21.
+  localparam logic [WIDTH-1:0] PRODUCT_CONSTANT = WIDTH'(LANE_PRODUCTS * (2 ** 8 - 2 ** 15));
+
+  // operand bits of one part
+  localparam int PART_BITS = 8 * LANE_PRODUCTS;
 
   // operand select and partial products
-  logic [127:0]      weight_half;
-  logic [127:0]      activation_half;
-  logic [WIDTH-1:0]  product_rows [PRODUCT_ROWS];
-  logic [WIDTH-1:0]  stage_next [STAGE_ROWS];
+  logic [PART_BITS-1:0] weight_half;
+  logic [PART_BITS-1:0] activation_half;
+  logic [WIDTH-1:0]     product_rows [PRODUCT_ROWS];
+  logic [WIDTH-1:0]     stage_next [STAGE_ROWS];
 
   always_comb begin
-    weight_half = ({128{operand_select[0]}} & first_row[127:0])
-                | ({128{operand_select[1]}} & second_row[127:0])
-                | ({128{operand_select[2]}} & first_row[255:128])
-                | ({128{operand_select[3]}} & second_row[255:128]);
-    activation_half = ({128{operand_select[0] || operand_select[1]}} & segment_data[127:0])
-                    | ({128{operand_select[2] || operand_select[3]}} & segment_data[255:128]);
-    for (int element = 0; element < 16; element++) begin
+    if (LANE_PRODUCTS == 16) begin
+      // Column halves, written out as in the signed-off tile: the loop below
+      // gives the same logic but not the same netlist.
+      weight_half = ({PART_BITS{operand_select[0]}} & first_row[0 +: PART_BITS])
+                  | ({PART_BITS{operand_select[1]}} & second_row[0 +: PART_BITS])
+                  | ({PART_BITS{operand_select[2]}} & first_row[PART_BITS +: PART_BITS])
+                  | ({PART_BITS{operand_select[3]}} & second_row[PART_BITS +: PART_BITS]);
+      activation_half = ({PART_BITS{operand_select[0] || operand_select[1]}} & segment_data[0 +: PART_BITS])
+                      | ({PART_BITS{operand_select[2] || operand_select[3]}} & segment_data[PART_BITS +: PART_BITS]);
+    end else begin
+      // column quarters, the first row on even phases
+      weight_half = '0;
+      activation_half = '0;
+      for (int phase = 0; phase < STRIP_CYCLES; phase++) begin
+        weight_half = weight_half
+                    | ({PART_BITS{operand_select[phase]}}
+                       & (phase % 2 == 0 ? first_row[PART_BITS*(phase/2) +: PART_BITS]
+                                         : second_row[PART_BITS*(phase/2) +: PART_BITS]));
+        activation_half = activation_half
+                        | ({PART_BITS{operand_select[phase]}} & segment_data[PART_BITS*(phase/2) +: PART_BITS]);
+      end
+    end
+    for (int element = 0; element < LANE_PRODUCTS; element++) begin
       logic [7:0] weight;
       logic [7:0] value;
       weight = weight_half[8*element +: 8];

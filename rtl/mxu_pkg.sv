@@ -4,6 +4,14 @@ package mxu_pkg;
   // products per tile per cycle (legal: 16, 32)
   localparam int P = 32;
 
+  // tile datapath at P: micro-tiles read a cycle, multipliers in each of
+  // the two lanes, column parts of a lane's row reads, and cycles for a
+  // strip of 4 x 32 weights
+  localparam int READ_TILES = P / 16;
+  localparam int LANE_PRODUCTS = P / 2;
+  localparam int ROW_PARTS = 32 / LANE_PRODUCTS;
+  localparam int STRIP_CYCLES = 2 * ROW_PARTS;
+
   localparam int TILES = 8;
   localparam int TILE_COLUMNS = 4;
   localparam int BANKS = 4;

@@ -6,9 +6,9 @@
 //
 // Two entries are enough. A tile completes at most one word in 32 advancing
 // cycles and starts the next word's low half 16 advancing cycles after a
-// push. The push that fills the buffer raises res_full in the next cycle, and
-// the top drops run within about 8 cycles, so neither half of another word
-// can arrive before run is low.
+// push (64 and 32 at P = 16). The push that fills the buffer raises
+// res_full in the next cycle, and the top drops run within about 8 cycles,
+// so neither half of another word can arrive before run is low.
 //
 // res_pop arrives late from the top, so it reaches only the count, the flags
 // and the head's clock gate. The head's data select follows full alone,

@@ -1,8 +1,9 @@
 // Mondulkiro-MXU tile partition.
 // Four weight banks feed a strip buffer through the rotation and transpose
 // network; two lanes multiply strip rows against the broadcast activation
-// half, and each block product is scaled and accumulated into FP32. Inputs
-// are registered at the port, and the whole tile moves in lockstep on run.
+// half (a quarter at P = 16), and each block product is scaled and
+// accumulated into FP32. Inputs are registered at the port, and the whole
+// tile moves in lockstep on run.
 module mxu_tile
   import mxu_pkg::*;
 (
@@ -103,12 +104,12 @@ module mxu_tile
   logic         bank_write;
   logic [7:0]   bank_address [4];
   logic         rotate_load;
-  logic [7:0]   slot_select [2];
-  logic [3:0]   write_group;
+  logic [7:0]   slot_select [READ_TILES];
+  logic [STRIP_CYCLES-1:0] write_group;
   logic         read_valid;
-  logic         read_high;
+  logic [$clog2(ROW_PARTS)-1:0] read_high;
   logic         read_odd_rows;
-  logic [3:0]   operand_select;
+  logic [STRIP_CYCLES-1:0] operand_select;
   logic         product_load;
   logic         tree_load;
   logic         tree_high;
@@ -207,7 +208,7 @@ module mxu_tile
   end
 
   // rotation, transpose and strip buffer
-  logic [63:0]  pair_rows [4];
+  logic [32*READ_TILES-1:0] pair_rows [4];
   logic [255:0] strip_rows [4];
 
   mxu_rotate_transpose u_rotate (
