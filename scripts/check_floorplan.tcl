@@ -1,10 +1,12 @@
 # Floorplan and scan targets of a placed level
 #
 #   FLOORPLAN_LEVEL=mxu_tile|mxu_cluster FLOORPLAN_ODB=placed.odb \
-#       openroad -exit -no_init scripts/check_floorplan.tcl
+#       [FLOORPLAN_STAGE=placed|floorplan] openroad -exit -no_init scripts/check_floorplan.tcl
 #
 # Every check prints PASS or FAIL. The script exits non-zero on any FAIL and
-# on anything that it cannot read.
+# on anything that it cannot read. On a floorplan (FLOORPLAN_STAGE=floorplan)
+# the scan chains are not stitched yet, so that check prints "----" and
+# the reason instead.
 
 set failures 0
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -17,6 +19,11 @@ proc verdict {name ok detail} {
 
 # Runs one check; an error inside it is a failure of that check.
 proc check {name body} {
+    global stage
+    if {$stage eq "floorplan" && $name eq "scan_chains"} {
+        puts [format "%-4s %-22s %s" "----" $name "not checked on a floorplan: the chains are stitched after global placement"]
+        return
+    }
     if {[catch {uplevel 1 $body} message]} {
         verdict $name 0 "cannot be read: $message"
     }
@@ -54,11 +61,18 @@ proc flow_setting {level name} {
 }
 
 # Load
+set stage placed
 if {[catch {
     set level $::env(FLOORPLAN_LEVEL)
     set odb_file $::env(FLOORPLAN_ODB)
     if {$level ni {mxu_tile mxu_cluster}} {
         error "FLOORPLAN_LEVEL is $level, not mxu_tile or mxu_cluster"
+    }
+    if {[info exists ::env(FLOORPLAN_STAGE)]} {
+        set stage $::env(FLOORPLAN_STAGE)
+    }
+    if {$stage ni {placed floorplan}} {
+        error "FLOORPLAN_STAGE is $stage, not placed or floorplan"
     }
     read_db $odb_file
     set block [ord::get_db_block]
@@ -68,7 +82,7 @@ if {[catch {
     verdict load 0 $message
     finish
 }
-puts "check_floorplan: $level from $odb_file"
+puts "check_floorplan: $level $stage from $odb_file"
 
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -107,6 +121,11 @@ proc tiles_in_order {} {
 # Monitor keep-out of the cluster: 30 x 30 um on the bump at (225, 200)
 set monitor [list [expr {round(210 * $dbu)}] [expr {round(185 * $dbu)}] \
     [expr {round(240 * $dbu)}] [expr {round(215 * $dbu)}]]
+
+# Monitor window: 20 x 20 um of M8 and M9 on the same bump, the monitor's
+# 16 um pad and 2 um on each side
+set window [list [expr {round(215 * $dbu)}] [expr {round(190 * $dbu)}] \
+    [expr {round(235 * $dbu)}] [expr {round(210 * $dbu)}]]
 
 # ---------------------------------------------------------------------------
 # Outline and utilization
@@ -214,6 +233,38 @@ if {$level eq "mxu_cluster"} {
             }
         }
         verdict keepout_straps [expr {$inside == 0}] "$inside supply shapes below M8 inside"
+    }
+
+    # The chip wires the monitor down from its bump through the window, so
+    # no net of the cluster may have a strap, pin or via there.
+    check monitor_window {
+        lassign $window x1 y1 x2 y2
+        set inside {}
+        foreach net [$block getNets] {
+            foreach wire [$net getSWires] {
+                foreach box [$wire getWires] {
+                    if {![overlaps $box $x1 $y1 $x2 $y2]} continue
+                    if {[$box isVia]} {
+                        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                        lappend inside "[$net getName] [[$via getBottomLayer] getName]-[[$via getTopLayer] getName] via at [box_um $box]"
+                    } elseif {[[$box getTechLayer] getRoutingLevel] >= 8} {
+                        lappend inside "[$net getName] [[$box getTechLayer] getName] at [box_um $box]"
+                    }
+                }
+            }
+        }
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getRoutingLevel] >= 8 && [overlaps $box $x1 $y1 $x2 $y2]} {
+                        lappend inside "[$bterm getName] pin [[$box getTechLayer] getName] at [box_um $box]"
+                    }
+                }
+            }
+        }
+        verdict monitor_window [expr {![llength $inside]}] \
+            [expr {[llength $inside] ? "[llength $inside] shapes in (215, 190) to (235, 210), first [join [lrange $inside 0 2] {; }]" \
+            : "no strap or pin on M8 or M9 and no via in (215, 190) to (235, 210)"}]
     }
 }
 

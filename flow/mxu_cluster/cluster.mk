@@ -18,7 +18,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final \
 	cluster-synth-netlist cluster-placed-odb cluster-check-floorplan cluster-spine-route cluster-bump-sources \
-	cluster-image cluster-eco cluster-eco-route grid-trial
+	cluster-image cluster-eco cluster-eco-route grid-trial cluster-ci-floorplan cluster-ci-check-floorplan
 
 # Synthesis alone needs no tile abstract; the database of the synthesized
 # netlist (1_synth.odb) is made by the floorplan target, once the LEF exists.
@@ -88,6 +88,27 @@ cluster-check-floorplan:
 	mkdir -p $(CLUSTER_CHECKS)
 	set -o pipefail; cd $(CLUSTER_ROOT) && FLOORPLAN_LEVEL=mxu_cluster FLOORPLAN_ODB=$(CLUSTER_RESULTS)/3_place.odb \
 		openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(CLUSTER_CHECKS)/check_floorplan.log
+
+# Floorplan and grid of the top in CI, which places the tile but does not
+# route it. The tile's abstract comes from its globally placed database, and
+# the top is built from synthesis in a folder of its own, so that the full
+# flow's tile views and results stay as they are.
+CLUSTER_CI_WORK ?= $(CLUSTER_ROOT)/build/ci/mxu_cluster
+CLUSTER_CI_TILE_ODB ?= $(CLUSTER_ROOT)/build/orfs/mxu_tile/results/asap7/mxu_tile/base/3_3_place_gp.odb
+
+cluster-ci-floorplan:
+	rm -rf $(CLUSTER_CI_WORK)
+	mkdir -p $(CLUSTER_CI_WORK)/tile
+	cd $(CLUSTER_ROOT) && ABSTRACT_ODB=$(CLUSTER_CI_TILE_ODB) ABSTRACT_LEF=$(CLUSTER_CI_WORK)/tile/mxu_tile.lef \
+		openroad -exit -no_init flow/mxu_cluster/ci_abstract.tcl
+	test -s $(CLUSTER_CI_WORK)/tile/mxu_tile.lef
+	$(MAKE) --no-print-directory -C $(CLUSTER_ROOT) cluster-floorplan \
+		CLUSTER_WORK=$(CLUSTER_CI_WORK) MXU_TILE_VIEWS=$(CLUSTER_CI_WORK)/tile
+
+cluster-ci-check-floorplan:
+	cd $(CLUSTER_ROOT) && FLOORPLAN_LEVEL=mxu_cluster FLOORPLAN_STAGE=floorplan \
+		FLOORPLAN_ODB=$(CLUSTER_CI_WORK)/results/asap7/mxu_cluster/base/2_floorplan.odb \
+		openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Global route of the placed top, with the spine's use beside the monitor
 cluster-spine-route:

@@ -33,8 +33,8 @@ set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_TI
 # A bump is a supply where i + j is odd and VSS where it is even, so every
 # supply bump has VSS on its four sides, and the pattern repeats across the
 # cluster's 14 columns and 8 row pitches. The supply is VDD_AON in the spine
-# row (j = 4) and VDD_TILE in the other rows. (225, 200) is the
-# monitor's own bump.
+# row (j = 4) and VDD_TILE in the other rows. The bump at (225, 200), on a
+# VSS site over the keep-out, is the monitor's and not the cluster's.
 #
 # M8/M9 mesh
 # Straps 1.4 um wide run every 2.5 um, alternating supply and VSS: supply at
@@ -42,7 +42,8 @@ set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_TI
 # pad footprint (centre +-8 um) then covers three straps of each net in each
 # direction, whichever net the bump carries. Each net has 28% of each layer.
 # The spacing between straps, 1.1 um, keeps clear of the 1.0 um that the
-# rules ask between wires over 1 um wide.
+# rules ask between wires over 1 um wide. The mesh covers the die except
+# the monitor window below.
 #
 # Release 1.1 had 1.6 um straps every 5 um (16% of each layer a net). At the
 # peak workload (35.86 mW a tile) its VDD_TILE drop in this grid came to
@@ -113,11 +114,52 @@ foreach name {VDD_AON VDD_TILE VSS} {
     set mesh($name) [odb::dbSWire_create $net ROUTED]
 }
 
+# Monitor window
+# The chip connects the monitor to its bump through its own 16 um pad and
+# via stack, so M8 and M9 carry nothing of the cluster in a 20 um square
+# centred on the keep-out: the pad and 2 um on each side, which clears the
+# 1.0 um that the rules ask beside wires over 1 um wide. Its edges fall in
+# the gaps between straps. The straps that cross it are cut and end 1 um
+# outside it, so that no strap end or via is left inside. Each piece still
+# crosses many rows or straps of its own net and joins them through vias.
+set keepouts {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {lappend keepouts [$blockage getBBox]}
+}
+if {[llength $keepouts] != 1} {
+    error "pdn: [llength $keepouts] hard placement blockages, not the monitor's keep-out alone"
+}
+set keepout [lindex $keepouts 0]
+set monitor_x [expr {([$keepout xMin] + [$keepout xMax]) / 2.0 / $dbu}]
+set monitor_y [expr {([$keepout yMin] + [$keepout yMax]) / 2.0 / $dbu}]
+set window_half [expr {$pad_half + 2.0}]
+set window [list [expr {$monitor_x - $window_half}] [expr {$monitor_y - $window_half}] \
+    [expr {$monitor_x + $window_half}] [expr {$monitor_y + $window_half}]]
+set window_gap 1.0
+set window_cuts 0
+
 proc mesh_strap {wire layer x1 y1 x2 y2} {
+    global window window_gap window_cuts
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    odb::dbSBox_create $wire [[[ord::get_db] getTech] findLayer $layer] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] STRIPE
+    lassign $window left bottom right top
+    set pieces [list [list $x1 $y1 $x2 $y2]]
+    if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+        incr window_cuts
+        if {$layer eq "M8"} {
+            set pieces [list [list $x1 $y1 [expr {$left - $window_gap}] $y2] \
+                [list [expr {$right + $window_gap}] $y1 $x2 $y2]]
+        } else {
+            set pieces [list [list $x1 $y1 $x2 [expr {$bottom - $window_gap}]] \
+                [list $x1 [expr {$top + $window_gap}] $x2 $y2]]
+        }
+    }
+    foreach piece $pieces {
+        lassign $piece a b c d
+        if {$a >= $c || $b >= $d} continue
+        odb::dbSBox_create $wire [[[ord::get_db] getTech] findLayer $layer] \
+            [expr {round($a * $dbu)}] [expr {round($b * $dbu)}] \
+            [expr {round($c * $dbu)}] [expr {round($d * $dbu)}] STRIPE
+    }
 }
 
 # M8, east-west across the whole width. The supply straps whose centre lies
@@ -152,11 +194,12 @@ for {set k 0} {$strap_pitch / 2.0 + $k * $strap_pitch < $die_height} {incr k} {
 }
 
 # M9 supply straps under the pad of a VDD_AON bump (spine row, every other
-# column, except the monitor's) change net where the M8 supply rows
-# do, halfway between the last row of one net and the first of the next,
-# with 2 um between the pieces. Every other supply strap carries VDD_TILE
-# over the whole height, so the north and south halves of VDD_TILE are one
-# net on the die, and the VSS straps run the full height too.
+# column) change net where the M8 supply rows do, halfway between the last
+# row of one net and the first of the next, with 2 um between the pieces.
+# Every other supply strap carries VDD_TILE over the whole height, so the
+# north and south halves of VDD_TILE are one net on the die, and the VSS
+# straps run the full height too. Those over the monitor window are cut
+# there.
 set pieces {}
 set piece_start 0.0
 set piece_net [lindex $supply_rows 0 1]
@@ -177,8 +220,7 @@ lappend pieces [list $piece_start $die_height $piece_net]
 set spine_row [expr {round($die_height / 2.0 / 50.0)}]
 set aon_columns {}
 for {set i [expr {($spine_row + 1) % 2}]} {25.0 + 50.0 * $i < $die_width} {incr i 2} {
-    set column [expr {25.0 + 50.0 * $i}]
-    if {$column != 225.0} {lappend aon_columns $column}
+    lappend aon_columns [expr {25.0 + 50.0 * $i}]
 }
 # The feed's VDD_AON piece stops 2 um short of the south edge: the strap's
 # north end is VDD_TILE, and the cluster to the south abuts it there.
@@ -220,6 +262,7 @@ for {set k 0} {$strap_pitch / 2.0 + $k * $strap_pitch < $die_width} {incr k} {
 puts [format "pdn: spine band %.3f to %.3f um, M9 supply pieces %s" $spine_bottom $spine_top $pieces]
 puts [format "pdn: south feed %.1f to %.1f um, %d M9 straps %s, centre channel %.2f to %.2f um" \
     $feed_west $feed_east $feed_straps $feed_pieces $channel_west $channel_east]
+puts [format "pdn: monitor window (%.2f, %.2f) to (%.2f, %.2f) um, %d straps cut" {*}$window $window_cuts]
 
 # VDD_TILE port
 # The primary nets get their ports from the grid. The switched rail gets

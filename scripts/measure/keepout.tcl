@@ -1,4 +1,5 @@
-# Monitor keep-out of the cluster: no cell, signal wire or supply strap below M8
+# Monitor keep-out of the cluster: no cell, signal wire or supply strap below
+# M8, and no shape on M8 or M9 or via in the monitor window
 
 set odb $::env(MEASURE_ODB)
 if {![file exists $odb]} {
@@ -19,8 +20,21 @@ if {[info exists ::env(MEASURE_BOX)]} {
 set box [lmap value $corners {expr {round($value * $dbu)}}]
 set top_level [[[ord::get_db_tech] findLayer M8] getRoutingLevel]
 
-proc inside {rect} {
-    lassign $::box left bottom right top
+# Monitor window, 20 x 20 um in the middle of the box: the monitor's 16 um
+# pad and 2 um on each side, for the chip's path from the bump down
+lassign $corners left bottom right top
+set middle_x [expr {($left + $right) / 2.0}]
+set middle_y [expr {($bottom + $top) / 2.0}]
+set window_corners [lmap value [list [expr {$middle_x - 10}] [expr {$middle_y - 10}] [expr {$middle_x + 10}] [expr {$middle_y + 10}]] {
+    format %g $value
+}]
+set window [lmap value $window_corners {expr {round($value * $dbu)}}]
+
+proc inside {rect {area {}}} {
+    if {![llength $area]} {
+        set area $::box
+    }
+    lassign $area left bottom right top
     return [expr {[$rect xMax] > $left && [$rect xMin] < $right && [$rect yMax] > $bottom && [$rect yMin] < $top}]
 }
 
@@ -46,6 +60,7 @@ foreach inst [$block getInsts] {
 
 set wires {}
 set straps {}
+set window_shapes {}
 
 # Signal wires are read path by path: every point, and every segment
 # between two points of a path, is tested against the box. Signal nets
@@ -96,15 +111,32 @@ foreach net [$block getNets] {
             if {[below_m8 $layer] && [inside $piece]} {
                 lappend straps "[$net getName] [$layer getName]"
             }
+            if {([$piece isVia] || ![below_m8 $layer]) && [inside $piece $window]} {
+                if {[$piece isVia]} {
+                    lappend window_shapes "[$net getName] via above [$layer getName] in the window"
+                } else {
+                    lappend window_shapes "[$net getName] [$layer getName] strap in the window"
+                }
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            if {![below_m8 [$shape getTechLayer]] && [inside $shape $window]} {
+                lappend window_shapes "[$bterm getName] [[$shape getTechLayer] getName] pin in the window"
+            }
         }
     }
 }
 
-set found [expr {[llength $cells] + [llength $wires] + [llength $straps]}]
+set found [expr {[llength $cells] + [llength $wires] + [llength $straps] + [llength $window_shapes]}]
 set verdict [expr {$found == 0 ? "PASS" : "FAIL"}]
-puts [format "%s measure_keepout: %d cells, %d signal nets, %d supply shapes below M8 in (%s, %s) to (%s, %s) um" \
-    $verdict [llength $cells] [llength [lsort -unique $wires]] [llength $straps] {*}$corners]
-foreach item [lrange [concat $cells [lsort -unique $wires] $straps] 0 9] {
+puts [format "%s measure_keepout: %d cells, %d signal nets, %d supply shapes below M8 in (%s, %s) to (%s, %s) um; %d shapes on M8 or M9 and vias in the window (%s, %s) to (%s, %s) um" \
+    $verdict [llength $cells] [llength [lsort -unique $wires]] [llength $straps] {*}$corners \
+    [llength $window_shapes] {*}$window_corners]
+foreach item [lrange [concat $cells [lsort -unique $wires] $straps $window_shapes] 0 9] {
     puts "  $item"
 }
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
