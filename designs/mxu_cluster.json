@@ -75,7 +75,8 @@
       "+test=numerics",
       "+test=reload",
       "+test=rail_fault",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=clamp_edge+fab_reset_idle"
     ]
   },
   "spec": "doc/specification.rst",

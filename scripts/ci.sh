@@ -37,6 +37,9 @@ step function_cluster signoff run signoff/mxu_cluster.toml --only "$CI_FUNCTION"
 # RTL bench from random and all-ones register starts
 step random_start scripts/sim/random_start.sh "$out/random_start"
 
+# RTL bench at the size parameter P = 16
+step p16_bench scripts/sim/p16_bench.sh "$out/p16_bench"
+
 # Tile flow through global placement with the flow's own checks and the
 # sign-off command's early checks of the placed tile
 step tile_ci make tile-ci
@@ -47,6 +50,11 @@ step floorplan_tile scripts/own_check.sh floorplan_mxu_tile make -s tile-check-f
 # The top is not placed in CI: its early checks run on the synthesized netlist
 step cluster_synth make cluster-synth
 step early_cluster signoff run signoff/mxu_cluster.toml --early "$(make -s cluster-synth-netlist)" --out "$out/signoff/mxu_cluster.early"
+
+# Floorplan and grid of the top on an abstract of the placed tile, and the
+# floorplan targets on it (the scan chains come only with placement)
+step cluster_floorplan make cluster-ci-floorplan
+step floorplan_cluster scripts/own_check.sh floorplan_mxu_cluster make -s cluster-ci-check-floorplan
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

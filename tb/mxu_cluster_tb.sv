@@ -9,13 +9,19 @@ module mxu_cluster_tb;
   localparam logic [7:0] EVENTS = 8'h08;
   localparam logic [7:0] DISCARDS = 8'h0C;
   localparam logic [7:0] ID = 8'h10;
-  localparam logic [31:0] ID_VALUE = 32'h4D58_0020;
+  localparam logic [31:0] ID_VALUE = mxu_pkg::P == 16 ? 32'h4D58_0010 : 32'h4D58_0020;
 
   localparam int PENDING = 31;
 
   localparam int MAX_PASSES = 16;
   localparam int MAX_BEATS = 16384;
-  localparam int PASS_CYCLES = 512;
+  // pass, beat and strip at the lanes' rate, and the tail from a pass's last
+  // beat to its last result word at that rate
+  localparam int PASS_CYCLES = mxu_pkg::P == 16 ? 1024 : 512;
+  localparam int BEAT_CYCLES = PASS_CYCLES / 256;
+  localparam int STRIP_CYCLES = 2 * BEAT_CYCLES;
+  localparam int TAIL_CYCLES = mxu_pkg::P == 16 ? 42 : 38;
+  localparam int PRODUCTS_PER_CYCLE = mxu_pkg::P == 16 ? 128 : 256;
 
   // clocks and resets
   logic clk_core;
@@ -342,21 +348,21 @@ module mxu_cluster_tb;
 
   function automatic int act_gap_before(input int gap_mode);
     case (gap_mode)
-      // the lanes' own rate, one beat every two cycles, with extra gaps
-      1: return 1 + ((random_range(0, 5) == 0) ? random_range(1, 3) : 0);
+      // the lanes' own rate, one beat every two cycles at P = 32, with extra gaps
+      1: return BEAT_CYCLES - 1 + ((random_range(0, 5) == 0) ? random_range(1, 3) : 0);
       // short random gaps
       2: return (random_range(0, 3) == 0) ? random_range(0, 3) : 0;
       // full rate with an occasional long gap that drains the queues
-      3: return (random_range(0, 63) == 0) ? random_range(16, 40) : 0;
+      3: return (random_range(0, 63) == 0) ? random_range(8 * BEAT_CYCLES, 20 * BEAT_CYCLES) : 0;
       // exactly the lanes' rate
-      4: return 1;
+      4: return BEAT_CYCLES - 1;
       // the lanes' rate with rare extra gaps, counted by the caller
-      5: return 1 + ((random_range(0, 15) == 0) ? random_range(1, 3) : 0);
-      // The lanes' rate with 0 to 3 extra cycles in turn before the last
-      // segment but one of every word. Each shifts the strips that follow
-      // against the result push of the word before, so the stalls that the
-      // pushes bring land on each of the four strip phases in turn.
-      6: return 1 + ((act_beat % 16 == 13) ? (act_beat / 16) % 4 : 0);
+      5: return BEAT_CYCLES - 1 + ((random_range(0, 15) == 0) ? random_range(1, 3) : 0);
+      // The lanes' rate with 0 to STRIP_CYCLES - 1 extra cycles in turn
+      // before the last segment but one of every word. Each shifts the strips
+      // that follow against the result push of the word before, so the
+      // stalls that the pushes bring land on each strip phase in turn.
+      6: return BEAT_CYCLES - 1 + ((act_beat % 16 == 13) ? (act_beat / 16) % STRIP_CYCLES : 0);
       default: return 0;
     endcase
   endfunction
@@ -410,14 +416,14 @@ module mxu_cluster_tb;
         end else begin
           act_gap = act_gap_before(act_item.gap_mode);
           if (act_item.gap_mode == 5) begin
-            extra_gap_cycles[act_item.case_pass] += act_gap - 1;
+            extra_gap_cycles[act_item.case_pass] += act_gap - (BEAT_CYCLES - 1);
           end
         end
       end
       if (!act_busy && act_plan.size() > 0) begin
         if (!act_plan[0].wait_weights || weights_idle()) begin
           // a pass at the lanes' rate keeps its pace into the next pass
-          act_gap = (act_item.gap_mode >= 4 || act_plan[0].gap_mode >= 4) ? 1 : 0;
+          act_gap = (act_item.gap_mode >= 4 || act_plan[0].gap_mode >= 4) ? BEAT_CYCLES - 1 : 0;
           act_item = act_plan.pop_front();
           act_beat = act_item.first;
           act_busy = 1'b1;
@@ -455,7 +461,8 @@ module mxu_cluster_tb;
       end else if (res_mode == 2) begin
         res_ready = 1'b0;
       end else if (res_mode == 3) begin
-        res_ready = core_cycle % 64 >= 48;
+        // ready for 16 cycles in every 16 result words' time
+        res_ready = core_cycle % (32 * BEAT_CYCLES) >= 32 * BEAT_CYCLES - 16;
       end else if (res_hold > 0) begin
         res_hold--;
         res_ready = res_hold == 0;
@@ -996,6 +1003,9 @@ module mxu_cluster_tb;
     $display("FIGURE peak_from_ns %0d", longint'(started_time[1]));
     $display("FIGURE peak_to_ns %0d", longint'(started_time[5]));
     check_pass_spacing(1, 4);
+    if (products != longint'(PRODUCTS_PER_CYCLE) * cycles) begin
+      fail($sformatf("%0d products in %0d cycles, expected %0d a cycle", products, cycles, PRODUCTS_PER_CYCLE));
+    end
     for (int pass = 0; pass < 6; pass++) begin
       if (case_transposed(started_case[pass]) != (pass % 2 == 1)) begin
         fail("workload directions do not alternate");
@@ -1136,6 +1146,10 @@ module mxu_cluster_tb;
     $display("last beat to last result: %0d cycles in pass 2, %0d in pass 3", latency[2], latency[3]);
     if (latency[2] != latency[3]) begin
       fail("stream gaps at the lanes' rate cost more cycles than they last");
+    end
+    if (latency[3] != TAIL_CYCLES) begin
+      fail($sformatf("last result of pass 3 %0d cycles after its last beat, expected %0d", latency[3],
+                     TAIL_CYCLES));
     end
   endtask
 
@@ -1414,8 +1428,8 @@ module mxu_cluster_tb;
     // before the clamp, modulo 8), with the rail quick to answer. Trials 0
     // to 7 clamp a quiet stream with result words held in the merge stages.
     // Later trials clamp a stream running at the lanes' rate, so a beat is
-    // offered and not yet taken, moving the command by two cycles (one beat)
-    // a trial until every phase has been seen. The last holds res_ready low
+    // offered and not yet taken, moving the command by one beat's cycles a
+    // trial until every phase has been seen. The last holds res_ready low
     // until the stream backs up. Weights are not loaded yet.
     rail_delay_ns = 100;
     for (int phase = 0; phase < 8; phase++) begin
@@ -1442,12 +1456,12 @@ module mxu_cluster_tb;
       act_plan.push_back(item);
       if (running) begin
         wait_act_started(num_started, 40);
-        core_edges(trial == 39 ? 200 : 2 * (trial - 8));
+        core_edges(trial == 39 ? 100 * BEAT_CYCLES : BEAT_CYCLES * (trial - 8));
       end else begin
         while (!act_idle()) begin
           core_edges(1);
         end
-        core_edges(80);
+        core_edges(40 * BEAT_CYCLES);
       end
       power_down();
       res_mode = 0;
@@ -1811,6 +1825,421 @@ module mxu_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Transfers at the clamp edge. Edges of clk_core are numbered by
+  // core_cycle after the edge. Each trial aims one transfer at the clamp
+  // edge and checks at the ports that the clamp came there: the edge that
+  // enters CLAMP clears act_ready, and rail_req falls three edges later as
+  // the sequencer enters DROP.
+
+  realtime core_edge_time;
+  bit edge_watch;
+  longint act_ready_fall_edge;
+  longint rail_req_fall_edge;
+
+  initial begin
+    core_edge_time = 0.0;
+    forever begin
+      @(posedge clk_core);
+      core_edge_time = $realtime;
+    end
+  end
+
+  initial begin
+    logic act_ready_before;
+    logic rail_req_before;
+    edge_watch = 1'b0;
+    act_ready_fall_edge = -1;
+    rail_req_fall_edge = -1;
+    act_ready_before = 1'b0;
+    rail_req_before = 1'b0;
+    forever begin
+      @(negedge clk_core);
+      if (edge_watch && act_ready_fall_edge < 0 && act_ready_before === 1'b1 && act_ready !== 1'b1) begin
+        act_ready_fall_edge = core_cycle;
+      end
+      if (edge_watch && rail_req_fall_edge < 0 && rail_req_before === 1'b1 && rail_req !== 1'b1) begin
+        rail_req_fall_edge = core_cycle;
+      end
+      act_ready_before = act_ready;
+      rail_req_before = rail_req;
+    end
+  end
+
+  // picoseconds from a time to the next clk_core edge
+  function automatic longint core_gap_ps(input realtime at);
+    longint period_ps;
+    longint since;
+    period_ps = longint'($rtoi(core_period * 1000.0 + 0.5));
+    since = longint'($rtoi((at - core_edge_time) * 1000.0 + 0.5)) % period_ps;
+    return since == 0 ? 0 : period_ps - since;
+  endfunction
+
+  task automatic start_edge_watch();
+    act_ready_fall_edge = -1;
+    rail_req_fall_edge = -1;
+    edge_watch = 1'b1;
+  endtask
+
+  // rail_good falls just after an edge, so the clamp comes at the third edge
+  task automatic rail_fault_now(output longint clamp_edge);
+    @(posedge clk_core);
+    #(core_drive);
+    rail_override = 1'b1;
+    rail_good = 1'b0;
+    clamp_edge = core_cycle + 3;
+  endtask
+
+  task automatic check_clamp_edge(input longint clamp_edge, input string what);
+    wait_register(STATUS, 32'h3, 32'h0, 1000, {what, ": tiles off"});
+    tiles_off_known = 1'b1;
+    edge_watch = 1'b0;
+    if (act_ready_fall_edge != clamp_edge) begin
+      fail($sformatf("%s: act_ready fell at edge %0d, expected the clamp at edge %0d", what, act_ready_fall_edge,
+                     clamp_edge));
+    end
+    if (rail_req_fall_edge != clamp_edge + 3) begin
+      fail($sformatf("%s: rail_req fell at edge %0d, expected edge %0d, three after the clamp at edge %0d", what,
+                     rail_req_fall_edge, clamp_edge + 3, clamp_edge));
+    end
+  endtask
+
+  // One pass whose 128th result word waits at the port with res_ready low
+  // until the cycle before the clamp, so that it leaves at the clamp edge.
+  // The clamp comes from a rail fault, or from a power-off command.
+  task automatic clamp_last_word(input int case_pass, input bit by_command, input string what);
+    int pass;
+    int tag;
+    longint clamp_edge;
+    realtime planned_end;
+    realtime data_end;
+    logic [31:0] data;
+    logic resp;
+    pass = num_started;
+    send_pass(case_pass, 0);
+
+    // res_ready low from the cycle after the 127th word
+    while (num_started <= pass || pass_words[pass] < 127) begin
+      @(negedge clk_core);
+      #(0.01);
+    end
+    res_mode = 2;
+    @(negedge clk_core);
+    #(0.01);
+    while (res_valid !== 1'b1) begin
+      @(negedge clk_core);
+      #(0.01);
+    end
+    core_edges(4);
+    if (num_started != pass + 1 || pass_words[pass] != 127 || res_valid !== 1'b1 || act_ready !== 1'b1) begin
+      fail($sformatf("%s: %0d of 128 words transferred, res_valid %b, act_ready %b; %s", what, pass_words[pass],
+                     res_valid, act_ready, "expected the last word held at the port with act_ready high"));
+    end
+
+    if (!by_command) begin
+      start_edge_watch();
+      rail_fault_now(clamp_edge);
+      @(posedge clk_core);
+      @(negedge clk_core);
+      res_mode = 0;
+      #(20.0);
+      mxu_sim_rail_pkg::vdd_tile_on = 1'b0;
+    end else begin
+      // The write's data phase ends two clk_fab periods after the edge at
+      // which it is queued. That end is kept at least 0.25 ns from any
+      // clk_core edge, so the command is applied at the third clk_core edge
+      // after it and the clamp comes one edge later.
+      wait_register(CTRL, 32'h8000_0000, 32'h0, 50, "CTRL.pending low");
+      do begin
+        @(posedge clk_fab);
+        planned_end = $realtime + 2.0 * fab_period;
+      end while (core_gap_ps(planned_end) < 250 || core_gap_ps(planned_end) > 850);
+      #(0.1);
+      start_edge_watch();
+      tag = ahb_start(1'b1, CTRL, 32'h0, 3'd2);
+      wait (data_valid && data_op.tag == 10'(tag));
+      @(posedge clk_fab);
+      data_end = $realtime;
+      if (data_end != planned_end) begin
+        fail($sformatf("%s: the data phase of the power-off write ended at %0.3f ns, planned %0.3f ns", what,
+                       data_end, planned_end));
+      end
+      @(posedge clk_core);
+      #(0.01);
+      clamp_edge = core_cycle + 3;
+      @(posedge clk_core);
+      @(negedge clk_core);
+      res_mode = 0;
+      ahb_wait(tag, data, resp);
+      if (resp !== 1'b0) begin
+        fail($sformatf("%s: power-off write answered with ERROR", what));
+      end
+    end
+
+    check_clamp_edge(clamp_edge, what);
+    if (pass_words[pass] != 128) begin
+      fail($sformatf("%s: %0d of 128 words transferred; %s %0d", what, pass_words[pass],
+                     "the last was offered with res_ready high in the cycle before the clamp at edge", clamp_edge));
+    end else if (completed_edge[pass] != clamp_edge) begin
+      fail($sformatf("%s: the last result word left at edge %0d, aimed at the clamp edge %0d", what,
+                     completed_edge[pass], clamp_edge));
+    end else begin
+      $display("%s: last result word transferred at the clamp edge %0d", what, clamp_edge);
+    end
+  endtask
+
+  // The first beat of a pass is offered in the last cycle before the
+  // clamp alone, and taken at the clamp edge.
+  task automatic clamp_first_beat(input int case_pass, input string what);
+    pass_item_t item;
+    longint clamp_edge;
+    int pass;
+    pass = num_started;
+    core_edges(8);
+    start_edge_watch();
+    rail_fault_now(clamp_edge);
+    @(posedge clk_core);
+    @(negedge clk_core);
+    item = pass_item(case_pass);
+    item.last = 1;
+    act_plan.push_back(item);
+    #(20.0);
+    mxu_sim_rail_pkg::vdd_tile_on = 1'b0;
+    check_clamp_edge(clamp_edge, what);
+    if (num_started != pass + 1) begin
+      fail($sformatf("%s: the first beat offered in the cycle before the clamp at edge %0d was not taken", what,
+                     clamp_edge));
+    end else if (started_edge[pass] != clamp_edge) begin
+      fail($sformatf("%s: the first beat was taken at edge %0d, aimed at the clamp edge %0d", what,
+                     started_edge[pass], clamp_edge));
+    end else begin
+      $display("%s: first beat taken at the clamp edge %0d", what, clamp_edge);
+    end
+  endtask
+
+  task automatic run_clamp_edge();
+    read_cases("clamp_edge");
+    rail_delay_ns = 100;
+
+    // a pass complete at the clamp edge is not abandoned
+    power_up();
+    load_weights("weights_a.hex");
+    run_enable();
+    clamp_last_word(0, 1'b0, "rail fault with the last word");
+    expect_read(EVENTS, 32'h7, 32'h2,
+                {"rail fault with the last word at the clamp edge", " (rail_fault alone, the pass was complete)"});
+    rail_override = 1'b0;
+    command(EVENTS, 32'h7);
+    expect_read(EVENTS, 32'h7, 32'h0, "EVENTS cleared");
+
+    power_up();
+    load_weights("weights_a.hex");
+    run_enable();
+    clamp_last_word(1, 1'b1, "power-off command with the last word");
+    expect_read(EVENTS, 32'h7, 32'h0,
+                {"power-off command with the last word at the clamp edge", " (no event, the pass was complete)"});
+
+    // a pass started at the clamp edge is abandoned
+    power_up();
+    run_enable();
+    clamp_first_beat(2, "rail fault with the first beat");
+    expect_read(EVENTS, 32'h7, 32'h3, "rail fault with the first beat at the clamp edge (abandoned and rail_fault)");
+    rail_override = 1'b0;
+    command(EVENTS, 32'h7);
+    expect_read(EVENTS, 32'h7, 32'h0, "EVENTS cleared");
+    rail_delay_ns = 1000;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Master parked on the register port. With ahb_hsel high and IDLE or
+  // BUSY, every data phase on this bench's bus is the slave's own, so the
+  // bus's ahb_hready is ahb_hreadyout, and it must stay high with OKAY
+  // through a fabric reset. The pin falls before the clk_fab falling edge,
+  // where the master samples, so each sample holds until the next rising
+  // edge.
+
+  bit parked;
+  logic [1:0] park_trans;
+  bit park_watch;
+  int park_cycles;
+  int park_stalls;
+  int park_errors;
+  realtime park_first_bad;
+  realtime reset_fall_time;
+
+  initial begin
+    parked = 1'b0;
+    park_trans = 2'd0;
+    forever begin
+      @(posedge clk_fab);
+      if (parked && ahb_queue.size() == 0) begin
+        void'(ahb_start_trans(park_trans, 1'b0, ID, 32'h0, 3'd2));
+      end
+    end
+  end
+
+  initial begin
+    park_watch = 1'b0;
+    forever begin
+      @(negedge clk_fab);
+      if (park_watch && data_valid && !data_op.trans[1]) begin
+        park_cycles++;
+        if (ahb_hready !== 1'b1 || ahb_hresp !== 1'b0) begin
+          if (park_stalls + park_errors == 0) begin
+            park_first_bad = $realtime - reset_fall_time;
+          end
+          if (ahb_hready !== 1'b1) begin
+            park_stalls++;
+          end
+          if (ahb_hresp !== 1'b0) begin
+            park_errors++;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic start_park_watch();
+    park_cycles = 0;
+    park_stalls = 0;
+    park_errors = 0;
+    park_watch = 1'b1;
+  endtask
+
+  task automatic check_park_watch(input string what);
+    park_watch = 1'b0;
+    if (park_cycles < 8) begin
+      fail($sformatf("%s: %0d cycles of IDLE or BUSY data phases seen, the master was not parked", what,
+                     park_cycles));
+    end else if (park_stalls != 0 || park_errors != 0) begin
+      fail($sformatf("%s: ahb_hready low in %0d and ahb_hresp high in %0d of %0d %s, the first %0.2f ns %s", what,
+                     park_stalls, park_errors, park_cycles, "IDLE or BUSY data phase cycles", park_first_bad,
+                     "after the pin fell; expected ahb_hready high with OKAY in every one"));
+    end
+  endtask
+
+  task automatic park_reset_pulse(input realtime start, input realtime length, input string what);
+    start_park_watch();
+    @(posedge clk_fab);
+    #(start);
+    reset_fall_time = $realtime;
+    rst_fab_n = 1'b0;
+    #(length);
+    rst_fab_n = 1'b1;
+    fab_edges(8);
+    check_park_watch($sformatf("%s, fabric reset of %0.1f ns from %0.1f ns after a clk_fab edge", what, length,
+                               start));
+  endtask
+
+  // A transfer refused by a fabric reset, with the master parked on IDLE
+  // around it or not. The pin falls before the transfer is queued, so that
+  // its address phase completes with the pin low, or once its data phase
+  // is under way. A refused write must have no effect.
+  task automatic refused_transfer(input bit park, input bit in_data_phase, input bit write, input string what);
+    int tag;
+    realtime taken;
+    realtime rise;
+    logic [31:0] data;
+    logic resp;
+    park_trans = 2'd0;
+    parked = park;
+    fab_edges(4);
+    if (park) begin
+      start_park_watch();
+    end
+    if (!in_data_phase) begin
+      @(posedge clk_fab);
+      #(0.3);
+      reset_fall_time = $realtime;
+      rst_fab_n = 1'b0;
+      tag = ahb_start(write, write ? CTRL : ID, 32'h1, 3'd2);
+      fork
+        begin
+          #(7.4);
+          rst_fab_n = 1'b1;
+          rise = $realtime;
+        end
+        begin
+          wait (data_valid && data_op.tag == 10'(tag));
+          taken = $realtime - fab_drive;
+        end
+      join
+      if (taken > rise) begin
+        fail($sformatf("%s: the address phase completed %0.2f ns after the pin rose, planned with the pin low", what,
+                       taken - rise));
+      end
+    end else begin
+      tag = ahb_start(write, write ? CTRL : ID, 32'h1, 3'd2);
+      wait (data_valid && data_op.tag == 10'(tag));
+      #(0.5);
+      reset_fall_time = $realtime;
+      rst_fab_n = 1'b0;
+      #(5.0);
+      rst_fab_n = 1'b1;
+    end
+    ahb_wait(tag, data, resp);
+    if (resp !== 1'b1) begin
+      fail($sformatf("%s: answered OKAY (read 0x%08h), expected the two-cycle ERROR of a refused transfer", what,
+                     data));
+    end
+    fab_edges(8);
+    if (park) begin
+      check_park_watch(what);
+    end
+    parked = 1'b0;
+    fab_edges(4);
+    if (write) begin
+      expect_read(CTRL, 32'h8000_0003, 32'h0, {what, ", no effect"});
+      expect_read(STATUS, 32'h3, 32'h0, {what, ", tiles still off"});
+
+      // a write that took effect is undone for the next case
+      reg_read(CTRL, data);
+      if (data[0] !== 1'b0) begin
+        power_down();
+      end
+    end
+    expect_read(ID, 32'hFFFF_FFFF, ID_VALUE, {what, ", ID read after it"});
+  endtask
+
+  task automatic run_fab_reset_idle();
+    realtime lengths [8] = '{0.5, 1.3, 2.5, 3.8, 5.0, 6.1, 9.9, 12.0};
+    realtime starts [4] = '{0.1, 0.4, 0.7, 1.0};
+    int tag;
+    logic [31:0] data;
+    logic resp;
+
+    // parked with IDLE, then with BUSY after a read
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 1) begin
+        tag = ahb_start(1'b0, ID, 32'h0, 3'd2);
+      end
+      park_trans = kind == 0 ? 2'd0 : 2'd1;
+      parked = 1'b1;
+      fab_edges(4);
+      for (int n = 0; n < 8; n++) begin
+        park_reset_pulse(starts[(n + kind) % 4], lengths[n], kind == 0 ? "parked on IDLE" : "parked on BUSY");
+      end
+      parked = 1'b0;
+      fab_edges(4);
+      if (kind == 1) begin
+        ahb_wait(tag, data, resp);
+        if (resp !== 1'b0 || data !== ID_VALUE) begin
+          fail($sformatf("read before the BUSY park: 0x%08h resp %b", data, resp));
+        end
+      end
+    end
+    expect_read(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the parked resets");
+    expect_read(CTRL, 32'h8000_0003, 32'h0, "CTRL after the parked resets");
+
+    // refused transfers, alone and behind a parked master
+    refused_transfer(1'b0, 1'b0, 1'b0, "read taken with the pin low");
+    refused_transfer(1'b0, 1'b1, 1'b0, "read in its data phase at the reset");
+    refused_transfer(1'b0, 1'b1, 1'b1, "power-on write in its data phase at the reset");
+    refused_transfer(1'b1, 1'b0, 1'b0, "read behind a parked IDLE, taken with the pin low");
+    refused_transfer(1'b1, 1'b0, 1'b1, "power-on write behind a parked IDLE, taken with the pin low");
+    refused_transfer(1'b1, 1'b1, 1'b1, "power-on write behind a parked IDLE, in its data phase at the reset");
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence
 
   initial begin
@@ -1835,7 +2264,7 @@ module mxu_cluster_tb;
     end
 
     // watchdog
-    limit = 40000.0;
+    limit = 20000.0 * real'(BEAT_CYCLES);
     fork
       begin
         #(limit);
@@ -1864,6 +2293,12 @@ module mxu_cluster_tb;
       "reload": run_reload();
       "rail_fault": run_rail_fault();
       "test_mode": run_test_mode();
+      "clamp_edge": run_clamp_edge();
+      "fab_reset_idle": run_fab_reset_idle();
+      "clamp_edge+fab_reset_idle": begin
+        run_clamp_edge();
+        run_fab_reset_idle();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

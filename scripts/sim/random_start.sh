@@ -12,7 +12,8 @@ out=${1:-$root/build/random_start}
 shift || true
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload weights stalls core_reset fab_reset power_cycle registers numerics reload rail_fault test_mode)
+  tests=(workload weights stalls core_reset fab_reset power_cycle registers numerics reload rail_fault test_mode
+    clamp_edge fab_reset_idle)
 fi
 mkdir -p "$out"
 out=$(cd "$out" && pwd)

@@ -382,6 +382,15 @@ def main():
     numeric_stats = Stats()
     case.write(numeric_stats)
 
+    # clamp_edge: two passes whose last word leaves at the clamp edge, then
+    # a pass cut after its first beat
+    edge = random.Random(20261222)
+    case = Case(model, "clamp_edge")
+    for transposed in (False, True):
+        case.run(cluster_a, random_x(edge), [edge.randint(120, 134) for _ in range(4)], transposed)
+    case.run(cluster_a, random_x(edge), [127] * 4, False, checked=False)
+    case.write(stats)
+
     print("results of all runs:", stats.counts)
     print("results of the numerics run:", numeric_stats.counts)
 
