@@ -119,7 +119,8 @@ Plan review
        ``rail_req`` only after seeing ``rail_good`` low, and treats
        ``rail_good`` falling while on as a fault (clamp, then off). The
        AHB-Lite slave holds ``ahb_hreadyout`` low until its reset
-       synchronizer has released.
+       synchronizer has released, except in the data phase of an IDLE or
+       BUSY to it, which gets a zero-wait OKAY.
      - ``test=core_reset``: a core reset in mid-pass with weights and a
        command in flight and a regulator model of 1.0 to 1.4 us, reads during
        it and at the first ``clk_fab`` edge after it, no beat taken while

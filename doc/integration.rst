@@ -118,27 +118,32 @@ count, so a shared row is the same in both clusters. On the chip the
 VDD_AON rows therefore fall every 400 um, at y = 200 + 400k um, and every
 other row is VDD_TILE.
 
-Under the bumps lies an M8 and M9 mesh of the three nets (``pdn.tcl`` of the
-cluster's flow). Straps 1.4 um wide run every 2.5 um in both directions,
-supply at 1.25 + 5k um and VSS at 3.75 + 5k um, east-west on M8 and
-north-south on M9, so that each net has 28% of each layer. Each bump
-connects straight down to the three straps of its net under its pad. The
-step is a multiple of 5 um both ways, so the straps of two neighbours line
-up at the seam. Within 100 um of the centre channel, the M9 supply straps
-that no pad covers carry VDD_AON from the spine down to the south margin,
-to feed the cells there, and VDD_TILE above the spine. These 28 straps stop
-2 um short of the south edge, so the VDD_TILE end of the neighbour's strap
-meets nothing. Every other strap that reaches the outline carries the same
-net as the strap it meets. On the cluster of run cluster_010 (the project's
-edge-strap measure, ``scripts/measure/edge_straps.tcl``), 140 VSS and 91
-VDD_TILE M9 straps end on both the north and the south edge, 42 VDD_TILE
-pieces of the spine's supply columns and the 28 feed straps on one edge,
-and 80 VSS, 36 VDD_TILE and 12 VDD_AON M8 straps on both the west and the
-east edge, with 64 VDD_TILE pieces of rows split around the centre channel
-and the south feed on one edge each. Abutted clusters therefore join like
-nets only. Release 1.1 had 1.6 um straps every 5 um (16% of each layer a
-net); the denser mesh came with the drop at the peak workload (section "IR
-drop").
+Under the bumps lies an M8 and M9 mesh of the three nets (``pdn.tcl`` of
+the cluster's flow). Straps 1.4 um wide run every 2.5 um in both
+directions, supply at 1.25 + 5k um and VSS at 3.75 + 5k um, east-west on M8
+and north-south on M9, so that each net has 28% of each layer. Each bump
+connects straight down to the three straps of its net under its pad. Over
+the monitor's bump the mesh leaves a window of 20 x 20 um free on both
+layers (section "Monitor keep-out"). The step is a multiple of 5 um both
+ways, so the straps of two neighbours line up at the seam. Within 100 um of
+the centre channel, the M9 supply straps that no pad covers carry VDD_AON
+from the spine down to the south margin, to feed the cells there, and
+VDD_TILE above the spine. These 28 straps stop 2 um short of the south
+edge, so the VDD_TILE end of the neighbour's strap meets nothing. Every
+other strap that reaches the outline carries the same net as the strap it
+meets. On the cluster of run cluster_010 (the project's edge-strap measure,
+``scripts/measure/edge_straps.tcl``), 140 VSS and 91 VDD_TILE M9 straps end
+on both the north and the south edge, 42 VDD_TILE pieces of the spine's
+supply columns and the 28 feed straps on one edge, and 80 VSS, 36 VDD_TILE
+and 12 VDD_AON M8 straps on both the west and the east edge, with 64
+VDD_TILE pieces of rows split around the centre channel and the south feed
+on one edge each. The monitor window cuts four VSS and four VDD_AON M8 rows
+and four VSS and four VDD_TILE M9 straps into pieces that reach one edge
+each, so on the floorplan of the grid with the window 136 VSS and 87
+VDD_TILE M9 straps and 76 VSS, 36 VDD_TILE and 8 VDD_AON M8 straps end on
+both edges. Abutted clusters therefore join like nets only. Release 1.1 had
+1.6 um straps every 5 um (16% of each layer a net); the denser mesh came
+with the drop at the peak workload (section "IR drop").
 
 The cluster's VDD_TILE port is a pin on each VDD_TILE M9 strap under each of
 its 56 pads. VDD_AON and VSS have the grid's ports.
@@ -153,6 +158,42 @@ no cell, signal wire or supply shape below M8 inside it on the routed
 cluster of run cluster_007. The bump above it is the monitor's and not one
 of the cluster's VSS bumps. The chip places the monitor inside the keep-out
 and connects it to that bump.
+
+The path from the bump down to the monitor is the chip's own. M8 and M9
+carry no strap, pin or via of the cluster in a window of 20 x 20 um centred
+on the bump, from (215, 190) to (235, 210) um. That is the bump's 16 um pad
+and 2 um on each side, more than the 1.0 um that the rules ask beside wires
+over 1 um wide. The straps that would cross the window are cut 1 um outside
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps cut
+     - pieces
+   * - M8
+     - VDD_AON at y = 191.25, 196.25, 201.25 and 206.25 um, VSS at
+       y = 193.75, 198.75, 203.75 and 208.75 um
+     - x = 0 to 214 um and 236 to 700 um
+   * - M9
+     - VDD_TILE at x = 216.25, 221.25, 226.25 and 231.25 um, VSS at
+       x = 218.75, 223.75, 228.75 and 233.75 um
+     - y = 0 to 189 um and 211 to 400 um
+
+The 16 VSS vias between M8 and M9 at the crossings inside the window go
+with them, and no via between M7 and M8 was there, since the keep-out has
+no M7. Every piece still crosses rows or straps of its own net and is
+joined to them by vias (each M9 piece by 34 or 38 vias, each M8 piece by at
+least 6 to M9 and 19 to M7). The window's edges lie in the gaps between
+straps, so the nearest straps that run past it (x = 213.75 and 236.25 um on
+M9, y = 188.75 and 211.25 um on M8) are 0.55 um outside it and 2.55 um from
+the pad, and the chip has the whole window for its pad and via stack, with
+the keep-out below it. The monitor's bump feeds none of the cluster's nets,
+so the feed points of the drop analysis are the same as before the window.
+The floorplan check (``make cluster-check-floorplan``, and in CI on the
+top's floorplan) and the keep-out measure fail on any shape on M8 or M9 or
+any via in the window.
 
 IR drop
 -------
@@ -174,6 +215,16 @@ on VDD_AON and 1.415% on VSS at 1.25 times that power, against 3%, so the
 grid keeps its limits with 11% more current as well. ``make ir-maps``
 writes these figures as ``VDD_TILE.rpt`` and ``VDD_AON.rpt`` with their
 maps, and ``make handoff`` hands the reports off.
+
+The monitor window (section "Monitor keep-out") came after run cluster_010,
+so these figures are of the mesh without it. The project's grid trial on
+the floorplan of the full flow, which is an estimate and not a sign-off
+figure, puts the cluster grid's drop at the peak at 0.919% on VDD_TILE and
+0.866% on VSS with the window, against 0.937% and 0.855% without it (at
+1.25 times, 1.148% and 1.083% against 1.171% and 1.069%). Tiles 300 um
+from the window move by as much, so the change is within what the trial
+resolves. On a floorplan the trial puts no load on VDD_AON. The sign-off
+figures of the mesh with the window come with the next full run.
 
 Rail controller
 ---------------
@@ -255,7 +306,8 @@ alone:
 * ``rst_fab_n`` alone resets only the register port and the fabric side of
   the crossings. The streams, the tiles and the rail go on as they are, a
   command in flight is applied whole or dropped whole, and
-  ``ahb_hreadyout`` is low until the port has left reset.
+  ``ahb_hreadyout`` is low until the port has left reset, except in the
+  data phase of an IDLE or BUSY to the port.
 
 How transfers around each reset are served is given in "Mondulkiro-MXU
 interface", "Clocks and resets" and "Register port".

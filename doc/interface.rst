@@ -54,8 +54,9 @@ A reset of one domain alone has these effects:
 * ``rst_fab_n`` alone clears the register port and the fabric side of the
   crossings. It leaves the core domain, the sequencer and the rail untouched.
   A command in flight across the crossing is either applied whole or dropped
-  whole. While the fabric domain is in reset, ``ahb_hreadyout`` is low, and
-  the transfers around the reset are served as given in "Register port".
+  whole. While the fabric domain is in reset, ``ahb_hreadyout`` is low
+  outside an IDLE or BUSY data phase, and the transfers around the reset are
+  served as given in "Register port".
 
 Streams
 -------
@@ -121,7 +122,9 @@ and of each segment respectively; their values on other beats are ignored.
 
 Passes follow each other without a gap as long as the upstream keeps
 ``act_valid`` high: the cluster consumes one segment every four cycles and the
-stream can deliver one every two.
+stream can deliver one every two. A cluster built with the size parameter
+P = 16 ("Mondulkiro-MXU specification", "Size parameter") consumes one segment
+every eight cycles.
 
 ``act_ready`` is high only when the tiles are on, run is enabled (register
 ``CTRL``) or a pass is still being finished, and the tiles' segment queues
@@ -229,9 +232,10 @@ Each pass gives 16 words from each of the eight tiles, 128 words in all.
 Words of one tile leave in index order and in pass order. The order between
 tiles is free; ``res_tile`` and ``res_index`` identify every word, and
 ``res_pass`` gives the direction of its pass. A tile produces one
-word every 32 cycles at full rate, so the stream is busy a quarter of the
-time. While ``res_ready`` is low the words back up into the cluster, and once
-its buffers are full all tiles stop in the same cycle; nothing is lost.
+word every 32 cycles at full rate (64 at P = 16), so the stream is busy a
+quarter of the time (an eighth at P = 16). While ``res_ready`` is low the
+words back up into the cluster, and once its buffers are full all tiles stop
+in the same cycle; nothing is lost.
 
 Register port (AHB-Lite, south edge)
 ------------------------------------
@@ -294,14 +298,18 @@ reads as zero and ignores writes, with OKAY.
 
 While ``rst_fab_n`` is asserted, and until its synchronizer releases at the
 second ``clk_fab`` edge after the pin rises, ``ahb_hreadyout`` and
-``ahb_hresp`` are both low. A bus may still complete an address phase to this
-slave in that time, driven by another slave's ready. Such a transfer is
-refused, and to show it the slave leaves reset through a two-cycle ERROR
-response. In its first cycle (``ahb_hreadyout`` low, ``ahb_hresp`` high), a
-high ``ahb_hready`` shows that the data phase on the bus is not this slave's,
-so the second cycle is dropped. Otherwise the second cycle follows
-(``ahb_hreadyout`` and ``ahb_hresp`` high) and ends the refused transfer. A
-bus that did not select the slave ignores the response.
+``ahb_hresp`` are both low. The data phase of an IDLE or BUSY to this slave
+is the exception. Every cycle of it gets ``ahb_hreadyout`` high and
+``ahb_hresp`` low, in the reset and as the slave leaves it, so a master
+parked on the slave is never stalled. A bus may still complete an address
+phase to this slave in that time, driven by another slave's ready or by such
+an IDLE. Such a transfer is refused, and to show it the slave leaves reset
+through a two-cycle ERROR response. In its first cycle (``ahb_hreadyout``
+low, ``ahb_hresp`` high), a high ``ahb_hready`` shows that the data phase on
+the bus is not a transfer of this slave's, so the second cycle is dropped.
+Otherwise the second cycle follows (``ahb_hreadyout`` and ``ahb_hresp``
+high) and ends the refused transfer. A bus that did not select the slave
+ignores the response.
 
 Counted in ``clk_fab`` edges after the pin rises, an address phase to this
 slave is served as follows.
@@ -356,7 +364,8 @@ Registers
    * - 0x10
      - ``ID``
      - R
-     - 0x4D58_0020: identifier 0x4D58 and P = 32 in bits [7:0]
+     - 0x4D58_0020: identifier 0x4D58 and P = 32 in bits [7:0] (0x4D58_0010
+       at P = 16)
 
 Bits that the field tables below do not list read as 0 and ignore writes.
 A write of 1 to ``CTRL.pending`` is ignored too.

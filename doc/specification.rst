@@ -435,6 +435,8 @@ selected in cycle A + 5 once the second beat has arrived, and the first
 result word (repeats 0 and 1) is at the head of the tile's result buffer in
 cycle A + 50. At the lanes' rate the last result word of a pass leaves the
 cluster 38 cycles after the transfer of the pass's last beat (``test=stalls``).
+At P = 16 (see "Size parameter") it leaves 42 cycles after the last beat,
+four cycles later, because the last strip takes eight cycles.
 
 Lockstep and stalls
 -------------------
@@ -785,6 +787,114 @@ products a cycle, each tile's read at two banks a cycle and each tile's
 arithmetic at 32 products a cycle, and all three hold only at P = 32. P = 16
 would halve each of them, and the cluster would miss its throughput.
 
+Schedule at P = 16
+~~~~~~~~~~~~~~~~~~
+
+At P = 16 the tile keeps the strips, the strip buffer, the stage tags and the
+accumulators of P = 32, and only the read and lane steps are halved. A strip's
+eight micro-tiles are read one a cycle, micro-tile u of the strip in read u
+from bank (r + u) mod 4, so one bank is read every cycle and three are idle.
+The rotation and transpose network has a single slot, and the strip buffer is
+written one micro-tile a cycle, elements 4u to 4u+3 of all four rows. Each
+lane has 8 multipliers and reads a quarter row against the same quarter of
+the segment, in the interleaved order of the half rows at P = 32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane cycle
+     - lane 0
+     - lane 1
+     - elements and activation
+   * - 2q (q = 0 to 3)
+     - row 0
+     - row 2
+     - 8q to 8q+7
+   * - 2q + 1
+     - row 1
+     - row 3
+     - 8q to 8q+7
+
+A strip therefore takes eight cycles and a pass 1024, and the stream keeps the
+lanes busy at one beat every four cycles. The sum register adds each quarter
+sum of a row to the row's sum so far, which the row's previous quarter, two
+lane cycles earlier, left there. It holds the rows' block products after
+their fourth quarters, in lane cycles 6 and 7. A quarter sum is at most 2^17
+in magnitude, so the 21-bit sum and the lane's arithmetic modulo 2^21 stay as
+they are. The first lane stage reduces the 65 rows of its 8 products to 7 in
+the same six levels of 3:2 compressors, and the second reduces the 7 rows and
+the sum so far to two.
+
+The overwrite order of the strip buffer, counted as in "Lanes and the strip
+buffer" from the write of micro-tile 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - buffer write
+     - lane reads
+   * - 0
+     - micro-tile 0 (elements 0 to 3)
+     - previous strip, rows 1 and 3, elements 16 to 23
+   * - 1
+     - micro-tile 1 (4 to 7)
+     - previous strip, rows 0 and 2, elements 24 to 31
+   * - 2
+     - micro-tile 2 (8 to 11)
+     - previous strip, rows 1 and 3, elements 24 to 31
+   * - 3
+     - micro-tile 3 (12 to 15)
+     - rows 0 and 2, elements 0 to 7
+   * - 4
+     - micro-tile 4 (16 to 19)
+     - rows 1 and 3, elements 0 to 7
+   * - 5
+     - micro-tile 5 (20 to 23)
+     - rows 0 and 2, elements 8 to 15
+   * - 6
+     - micro-tile 6 (24 to 27)
+     - rows 1 and 3, elements 8 to 15
+   * - 7
+     - micro-tile 7 (28 to 31)
+     - rows 0 and 2, elements 16 to 23
+   * - 8
+     - next strip, micro-tile 0
+     - rows 1 and 3, elements 16 to 23
+   * - 9
+     - next strip, micro-tile 1
+     - rows 0 and 2, elements 24 to 31
+   * - 10
+     - next strip, micro-tile 2
+     - rows 1 and 3, elements 24 to 31
+   * - 11
+     - next strip, micro-tile 3
+     - next strip, rows 0 and 2, elements 0 to 7
+
+Here the overwrite has slack: a micro-tile's last read comes at least four
+cycles before the next strip replaces it (elements 0 to 7 are last read in
+cycle 4, and the next strip writes them in cycles 8 and 9). The close side is
+the first read, two cycles after the write of the quarter's second
+micro-tile, as at P = 32. The strip buffer's check is the same at both sizes:
+every column group written is read once by the even rows and once by the odd
+rows before it is written again.
+
+The pipeline table of "Tile pipeline" holds with the ranges stretched to
+eight reads. The address, read and strip buffer stages take cycles 0 to 7, 1
+to 8 and 2 to 9, the products, tree and lane sum cycles 5 to 12, 6 to 13 and
+7 to 14, and the block products of a lane's two rows reach the block scale in
+cycles 14 and 15, the align-and-add in cycles 16 and 17 and the accumulators
+at the end of cycles 17 and 18. The result buffer reads them in cycle 19. The
+next strip's row reads its accumulator eight cycles after the row of this
+strip, so the two-cycle loop has six to spare. The strip select in cycle -1,
+the segment register in cycle 4 and ``act_credit`` in cycle 5 stay where they
+are, and the segment queue, the credits, ``run`` and the result buffer work as
+at P = 32 at half the rate. The strip four strips on is selected in cycle 31,
+so the queue is further ahead of the lanes, and the next word's low half
+comes 32 running cycles after a push. Each output still receives its four
+block values in segment order, so every result is the same bit for bit as at
+P = 32.
+
 Throughput
 ----------
 
@@ -857,9 +967,11 @@ edges carries the mesh, and the south margin the wires from the south pins.
 Four 148 um tiles with three 12 um channels take 628 um, which leaves end
 margins of 36 um. The monitor sits at x = 225 um, on a bump column and 8 um
 west of a third of the width, centred on the spine. Its keep-out carries
-placement and routing blockages on M1 to M7, so only M8 and M9 cross it. It
-lies over the spine-facing edge of tiles 1 and 5 at local x = 14 to 44 um,
-inside their pin-free window.
+placement and routing blockages on M1 to M7, so only M8 and M9 cross it,
+and the M8 and M9 mesh leaves a 20 x 20 um window free over the monitor's
+bump, (215, 190) to (235, 210) um, for the chip's own path down to the
+monitor. The keep-out lies over the spine-facing edge of tiles 1 and 5 at
+local x = 14 to 44 um, inside their pin-free window.
 
 The spine leaves 15 um above and below the keep-out for the buses that pass
 it, about 590 nets. On the horizontal layers M4 and M6 (48 and 64 nm pitch)
@@ -900,7 +1012,7 @@ belongs to the monitor.
      - 55, and the monitor's
 
 M8 and M9 carry a mesh of the three nets under the bumps, split between the
-tile regions and the spine. Inside a tile the grid runs from the M1 rails to
+tile regions and the spine, with the monitor's window cut out of it. Inside a tile the grid runs from the M1 rails to
 M7 straps, which are the tile's supply pins.
 
 IR-drop budget
