@@ -500,9 +500,10 @@ Power-on and run-enable are cleared by a core-domain reset, by a rail fault,
 and whenever the sequencer leaves its on state for any reason. A ``CTRL``
 write applied in the same core cycle as a rail fault, or as the sequencer
 leaving its on state, still sets ``power_on`` to the written value, while
-run-enable is cleared. A power-on written then survives: the sequencer
-completes its power-down, sets ``rail_fault`` if that was the cause, and
-powers the tiles up again once it is off with ``rail_good`` low.
+run-enable is cleared and ``DISCARDS`` is kept. A power-on written then
+survives: the sequencer completes its power-down, sets ``rail_fault`` if
+that was the cause, and powers the tiles up again once it is off with
+``rail_good`` low.
 
 Rail handshake (south edge)
 ---------------------------
