@@ -216,15 +216,17 @@ grid keeps its limits with 11% more current as well. ``make ir-maps``
 writes these figures as ``VDD_TILE.rpt`` and ``VDD_AON.rpt`` with their
 maps, and ``make handoff`` hands the reports off.
 
-The monitor window (section "Monitor keep-out") came after run cluster_010,
-so these figures are of the mesh without it. The project's grid trial on
+These figures are of runs cluster_010 and cluster_011, whose mesh has no
+monitor window (section "Monitor keep-out"). The project's grid trial on
 the floorplan of the full flow, which is an estimate and not a sign-off
 figure, puts the cluster grid's drop at the peak at 0.919% on VDD_TILE and
 0.866% on VSS with the window, against 0.937% and 0.855% without it (at
 1.25 times, 1.148% and 1.083% against 1.171% and 1.069%). Tiles 300 um
 from the window move by as much, so the change is within what the trial
-resolves. On a floorplan the trial puts no load on VDD_AON. The sign-off
-figures of the mesh with the window come with the next full run.
+resolves. On a floorplan the trial puts no load on VDD_AON. No sign-off
+drop figure of the mesh with the window is on record yet: run cluster_012
+loaded the tiles from Liberty alone, and run cluster_013 has not reached
+its sign-off.
 
 Rail controller
 ---------------

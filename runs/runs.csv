@@ -72,3 +72,10 @@ cluster_010,2026-12-21,both,verify,4b9a2b4,0.022,0.000,0.007,-,-,-,"make -k veri
 cluster_010,2026-12-21,both,handoff,4b9a2b4,-,-,-,-,-,-,"make handoff and make handoff-check on the cluster_010 and tile_010 databases: 13 view items at each level and 31 UPF items pass; IR reports at the peak"
 tile_010,2026-12-21,mxu_tile,release,98b826a,0.024,0.000,0.009,0,0,5406,"signoff run --release on the tile_010 database under the peak-window limits (6 threads; 15 minutes): SIGNOFF PASS with 29 checks; lock 3 of 3 and record 17 of 17"
 cluster_010,2026-12-21,mxu_cluster,release,98b826a,0.022,0.000,0.007,0,0,3148,"signoff run --release on the cluster_010 database under the peak-window limits (8 threads beside the tile's; 51.4 minutes): SIGNOFF PASS with 30 checks; lock 3 of 3 and record 18 of 18"
+tile_011,2026-12-22,mxu_tile,signoff,ae549af,0.024,0.000,0.009,0,0,5406,"make signoff SIGNOFF_FLAGS=--record on a clean clone (tile flow 51.7 minutes; sign-off 15.9 minutes, 6 threads beside the top's flow): SIGNOFF PASS with 28 checks; 6_final.def, .v and .sdc hash equal to tile_010's; 35.865 mW"
+cluster_011,2026-12-22,mxu_cluster,signoff,ae549af,0.022,0.000,0.007,0,0,3148,"make signoff SIGNOFF_FLAGS=--record on a clean clone (top flow 69.9 minutes, ECO 38.4 with one clean route session of 37 cells, sign-off 54.9): SIGNOFF PASS with 29 checks; 6_final.v hash equal to cluster_010's; 299.33 mW; runs/excerpts/cluster_011_make_signoff.txt"
+cluster_011,2026-12-22,both,verify,ae549af,0.022,0.000,0.007,-,-,-,"make -k verify inside that make signoff in 32.0 minutes: every check passes (reset; scan 4 tile and 10 cluster chains; power cycle 7 of 7; flat timing 4 reports; clamp 5.23 ns; drop at 1.25 times VDD_TILE 1.476% VDD_AON 0.999% VSS 1.415%; UPF 31 of 31); 248 minutes in all"
+tile_012,2026-12-22,mxu_tile,signoff,2c87d03,0.024,0.000,0.009,0,0,5406,"signoff run on the tile of commit 2c87d03 (its 1_synth.odb hash equal to tile_011's, so the flow results of tile_011 were reused): SIGNOFF PASS with 28 checks; databases not kept"
+cluster_012,2026-12-22,mxu_cluster,signoff,2c87d03,0.031,0.000,0.006,0,0,3189,"layout of commit 2c87d03 (monitor window in the mesh; top RTL changes) in a working clone, 8 threads: top flow 73.7 minutes, ECO 30.4 (35 cells); sign-off run beside the tile's and not after it: 28 checks pass (drc, lvs, slack 39 of 39, gatesim 24 of 24, synth 16,814 cells) and levels FAIL because no tile run had judged the GDS yet, so power read 12.29 mW and its ir result is not valid; levels and power run again alone: levels PASS, 299.21 mW; make verify not complete in one run (scan passed once the tile reports were copied); databases not kept"
+tile_013,2026-12-22,mxu_tile,signoff,a396e7f,0.024,0.000,0.009,0,0,5406,"make signoff SIGNOFF_FLAGS=--record on a clean clone (tile flow 36.5 minutes, sign-off 11.9 minutes): SIGNOFF PASS with 28 checks; 6_final.v hash equal to tile_011's"
+cluster_013,2026-12-22,mxu_cluster,final,a396e7f,0.032,0.000,-,0,0,-,"the same make signoff: top flow to GDS in 38.4 minutes, no route marker, the flow's final report worst setup slack +32.4 ps at SS; the run was stopped in the timing ECO's detailed route, so the top has no sign-off verdict at this commit"

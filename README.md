@@ -12,47 +12,42 @@ switched rail (VDD_TILE); the top is always on (VDD_AON).
 
 ![routed cluster (run cluster_010): eight tiles in two rows around the spine, the monitor keep-out a third of the way from the west edge](doc/images/cluster_routed.png)
 
-## Status: release 1.2 candidate
+## Status
 
-The specification's limits now take power and static drop over the peak
-workload (passes 1 to 4 of the bench's workload run, 11,084 to 13,359 ns),
-where release 1.1 took them over the whole run. At the peak the release 1.1
-cluster grid reached its 1.8% share on VDD_TILE (1.80% in the project's grid
-trial), so the cluster's M8/M9 mesh was redesigned: 1.4 um straps every
-2.5 um, in place of 1.6 um every 5 um, on the same bump map, layers,
-keep-out and channels (record runs/cluster_010_peak_grid.rst).
+Release 1.2 is commit `ae549af`. `make signoff SIGNOFF_FLAGS=--record` on a
+clean clone of it passed end to end in 248 minutes (runs tile_011 and
+cluster_011; runs/excerpts/cluster_011_make_signoff.txt): tile SIGNOFF PASS
+with 28 checks, top SIGNOFF PASS with 29 checks, the lock among them at
+both levels, and every check of `make verify`. Its databases hash equal to
+those of runs tile_010 and cluster_010 (the flow repeats exactly at 8
+threads), so the `--release` runs on those databases (tile 29 checks, record
+17 of 17; top 30 checks, record 18 of 18) and `make handoff` apply to
+release 1.2 as well. The figures in the table below are of that release.
 
-`make signoff SIGNOFF_FLAGS=--record` at commit `4b9a2b4`, in the working
-checkout (runs tile_010 and cluster_010; the tile's flow had been run by
-hand just before from the same sources, and `make signoff` found it done):
+Since release 1.2, main has changed the top's RTL (a result word sent in
+the last cycle before the clamp now counts; an IDLE or BUSY data phase gets
+a zero-wait OKAY through a fabric reset), made the size parameter P select
+the tile's datapath (P = 32 synthesizes to the same tile as before), cut a
+20 x 20 um window over the monitor's bump out of the cluster's M8/M9 mesh,
+added bench tests and CI steps for these, and completed the interface and
+specification. At commit `a396e7f`:
 
-* tile: SIGNOFF PASS, 28 checks, the lock among them. The tile's database
-  hashes equal to release 1.1's, so this is release 1.1's tile at the peak.
-* top: SIGNOFF PASS, 29 checks, the lock among them.
-* `make verify` (31.2 minutes): every check passes: reset; scan through 4 tile and 10 cluster chains; power cycle 7 of 7; flat timing in both modes at both corners (setup +22.4 ps at SS, hold +7.0 ps at FF, +27.8 ps out of the tiles); the measures; drop at 1.25 times the peak VDD_TILE 1.476%, VDD_AON 0.999%, VSS 1.415%; UPF 31 of 31. The clamp measure, added to the measures during the run, was run on the same databases afterwards: 5.23 ns against the 10 ns rail hold.
+* CI (`.ci/run` on a clean clone, empty HOME): 11 of 11 steps pass in
+  20.2 minutes (6 threads, beside a layout run).
+* Tile: SIGNOFF PASS, 28 checks, on a clean clone (run tile_013); its
+  netlist hashes equal to release 1.2's.
+* Top: routed to GDS with the window, no route marker, worst setup slack
+  +32.4 ps at SS in the flow's final report (run cluster_013). That run was
+  stopped in its timing ECO, so the top has no sign-off verdict at this
+  commit. An earlier layout of commit `2c87d03` (run cluster_012, the same
+  RTL and mesh) passed 28 of 29 sign-off checks, DRC and LVS among them
+  (setup +30.7 ps, hold +6.2 ps); its `levels` check failed only because it
+  ran before the tile's run had judged the GDS, and passed when run again
+  alone (power 299.21 mW). Its drop figures were taken with the tiles
+  loaded from Liberty alone and are not valid. The databases of that run
+  were not kept.
 
-`make handoff` and `make handoff-check` passed on these databases (13 view
-items at each level, 31 UPF items; runs/excerpts/cluster_010_handoff.txt).
-Release 1.2 is not closed: one `make signoff` from a clean checkout of the
-new grid is still to run (open items).
-
-| release | figures taken over | tile power | top power | cluster grid VDD_TILE / VDD_AON / VSS | both levels at 1.25 times, VDD_TILE / VDD_AON / VSS | run |
-| --- | --- | --- | --- | --- | --- | --- |
-| 1.1 (`01e5c31`) | the whole workload run (mean) | 26.4 mW | 223.5 mW | 1.32% / 0.79% / 1.19% | 1.91% / 0.99% / 1.73% | tile_009, cluster_009 |
-| 1.1, tile at the peak | the peak window | 35.86 mW | not rebuilt | 1.80% (grid trial estimate) / - / - | - | tile_010 |
-| 1.2 candidate (`4b9a2b4`) | the peak window | 35.86 mW | 299.33 mW | 0.965% / 0.799% / 0.926% | 1.476% / 0.999% / 1.415% | tile_010, cluster_010 |
-
-Release 1.1 is commit `01e5c31`. One `make signoff SIGNOFF_FLAGS=--record`
-on a clean clone of it passed end to end in 318 minutes (runs tile_009 and
-cluster_009; runs/cluster_009_make_signoff.rst). Its power and drop figures
-were means over the whole workload run, not the peak that the
-specification names; at the peak its tile still passes (run tile_010) and
-its cluster grid reaches its share (1.80%, an estimate).
-
-The databases of runs tile_010 and cluster_010 are the databases of record
-until a clean-checkout run replaces them. The RTL was frozen at `cfd7ada`
-and changed once since, with its reason (specification, "RTL freeze");
-this change touched no RTL, no testbench and no test.
+A clean `make signoff` of main is the open step (open items).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -86,31 +81,27 @@ this change touched no RTL, no testbench and no test.
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`--record`, the lock among them), on release 1.1's tile database under the peak-window limits; `--release` SIGNOFF PASS, 29 checks, record 17 of 17 | tile_010 |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`, the lock among them); `--release` SIGNOFF PASS, 30 checks, record 18 of 18 | cluster_010 |
 
-The figures come from runs tile_010 and cluster_010 (commit `4b9a2b4`):
-those of the sign-off command from its recording runs
-(runs/excerpts/cluster_010_signoff.txt), those of `make verify` and
-`make ir-maps` from the same run (runs/excerpts/cluster_010_verify.txt).
+The figures come from runs tile_010 and cluster_010 (commit `4b9a2b4`),
+which release 1.2's clean run (tile_011, cluster_011) repeated with equal
+databases and equal verdicts: those of the sign-off command from its
+recording runs (runs/excerpts/cluster_010_signoff.txt), those of
+`make verify` and `make ir-maps` from the same run
+(runs/excerpts/cluster_010_verify.txt).
 The top's worst setup path runs from `res_ready` into the output head
 registers: +22.4 ps at SS (+36.5 ps in release 1.1, about 1 ps on run
 cluster_006).
 
 ## Open items
 
-* One `make signoff` from a clean checkout of the new grid has not been
-  run. Run cluster_010 ran the same targets in the working checkout at
-  commit `4b9a2b4`, after the tile's flow had been run by hand from the
-  same sources; the flow repeats exactly at 8 threads (the tile came out
-  hash equal to release 1.1's), so a clean run is expected to give the
-  same databases, but that is not shown. Its stage times were tile flow
-  74 minutes (by hand, beside the grid trials), tile views 1.5, tile
-  sign-off 17.5, top flow 83.2, top ECO 42.6, top sign-off 51.6,
-  `make verify` 31.2; about 4.7 hours in all on 15 cores (the tile's
-  sign-off beside the top's flow).
-* `--release` against the figures that runs tile_010 and cluster_010
-  recorded: the tile's gave SIGNOFF PASS with 29 checks, the lock and the
-  record check (17 of 17) among them (runs/excerpts/tile_010_release.txt);
-  the top's gave SIGNOFF PASS with 30 checks, the lock and the record
-  check (18 of 18) among them (runs/excerpts/cluster_010_release.txt).
+* Main since release 1.2 (commit `a396e7f`) has no top sign-off verdict:
+  one `make signoff` from a clean checkout of main is still to run. Its
+  last attempt (runs tile_013 and cluster_013) passed the tile's sign-off
+  and routed the top clean, and was stopped in the top's ECO. Release
+  1.2's clean run took 248 minutes: tile flow 51.7, tile views 1.1, tile
+  sign-off 15.9 (beside the top's flow), top flow 69.9, top ECO 38.4, top
+  sign-off 54.9, `make verify` 32.0.
+* The sign-off drop of the mesh with the monitor window is not on record
+  (the grid trial's estimate is in the integration notes, "IR drop").
 * signoff/pending is empty.
 * Release 1.1's top was not rebuilt under the peak-window limits; its
   cluster grid's drop at the peak (1.80% on VDD_TILE) is the grid trial's
@@ -151,8 +142,8 @@ cluster_006).
     that one; `state == RESET` with a constant bit inverted in the
     sequencer's request; `scan_en` stuck at 0 in the tile lanes' scan
     enable; `add_valid` stuck at 1 in two accumulators; and a weight
-    router spine's `clear` stuck at 0. The testbench is the
-    specification's and locked, so no test was added for them here.
+    router spine's `clear` stuck at 0. No test has been added for them yet;
+    the testbench is no longer in the locked set, so they are open.
   * Figures through the SRAMs (bank timing, bank power and the drop they
     cause) rest on the macro's typical-only Liberty and are estimates.
 
@@ -218,11 +209,13 @@ missing.
 The test command, which CI runs through `.ci/run`, is `make ci`. It runs the
 model's tests, the sign-off command's lock, design, bench, mutant and
 coverage checks at both levels, the RTL bench from random and all-ones
-register starts, the tile flow through global placement with its checks,
-the sign-off command's early checks of both levels, and the floorplan check
-of the placed tile. It took 17.9 minutes on a clean clone of commit
-`8aba1cb` with an empty HOME, beside the last half hour of run cluster_010's
-`make verify` (8 steps pass).
+register starts, the RTL bench at P = 16, the tile flow through global
+placement with its checks, the sign-off command's early checks of both
+levels, the floorplan check of the placed tile, and the top's floorplan and
+grid on an abstract of the placed tile with its floorplan check (the
+monitor window among its items). It took 20.2 minutes on a clean clone of
+commit `a396e7f` with an empty HOME, at 6 flow threads beside the tile flow
+of run tile_013 (11 of 11 steps pass).
 
 `make signoff` runs outside CI. It takes both levels from their sources to
 GDS (`build/orfs/`), writes the tile's views, runs the tile's sign-off beside
