@@ -146,6 +146,16 @@ cluster_006).
     the testbench is no longer in the locked set, so they are open.
   * Figures through the SRAMs (bank timing, bank power and the drop they
     cause) rest on the macro's typical-only Liberty and are estimates.
+  * The P = 16 bench run (`scripts/sim/p16_bench.sh`) checks the bench's
+    tests at P = 16; the sign-off command's checks run only at P = 32. At
+    P = 16 the strip buffer's overwrite assertion is reached on one side
+    only, and the package names `READ_TILES` and `TREE_HIGH` keep their
+    P = 32 reading in comments.
+  * The grid trial puts no load on VDD_AON on a floorplan and cannot run
+    on a placed database.
+  * The `clamp_edge` test aims its transfers through `act_ready` and
+    `rail_req` as the bench sees them; the `fab_reset_idle` test does not
+    apply fabric resets shorter than half a `clk_fab` cycle.
 
 ## Hand-off
 
