@@ -149,8 +149,8 @@ cluster_006).
   * The P = 16 bench run (`scripts/sim/p16_bench.sh`) checks the bench's
     tests at P = 16; the sign-off command's checks run only at P = 32. At
     P = 16 the strip buffer's overwrite assertion is reached on one side
-    only, and the signal names `read_high` and `tree_high` keep their
-    P = 32 meaning (at P = 16 they carry a column quarter's position).
+    only, and the signals `read_high` and `tree_high` keep
+    names chosen for the P = 32 datapath, which read wrongly at P = 16.
   * The grid trial puts no load on VDD_AON on a floorplan and cannot run
     on a placed database.
   * The `clamp_edge` test aims its transfers through `act_ready` and
