@@ -1183,6 +1183,16 @@ module mxu_cluster_tb;
       send_pass(pass, 0);
     end
     wait_passes_done(7);
+
+    // The same passes with res_ready throttled, so that full result buffers
+    // stop the tiles between the two adds of a strip. Overflow and subnormal
+    // edges then depend on each add's own flags.
+    res_mode = 3;
+    for (int pass = 0; pass < 7; pass++) begin
+      send_pass(pass, 0);
+    end
+    wait_passes_done(14);
+    res_mode = 0;
   endtask
 
   task automatic check_reads_cleared();
