@@ -273,6 +273,168 @@ def numerics_set(model, rng):
             weights[1 + n][32 * s] = value
     cluster.weights[5], cluster.wscales[5] = weights, wscales
 
+    # Deep cancellations in tile 5, rows 33 to 63, for the third pass (unit
+    # activations, scales 127): blocks weigh 1, 2^-17, 1 and 1, and the third
+    # block takes back the first, leaving the second alone. The normalizing
+    # shift then finds the leading one at bit 9 + lead(p1) - lead(p0) of the
+    # sum, so each lane sees every position from 3 to 16.
+    cancelling = [
+        (100, 1), (-33, -1), (20, 1), (-9, -1), (5, 1), (-3, -1), (1, 1),
+        (-1, -2), (1, 7), (-1, -13), (1, 17), (-1, -45), (1, 100), (-1, -128),
+    ]
+    wscales[1] = [127, 110, 127, 127]
+    for lane in range(2):
+        lane_rows = [row for row in range(33, 64) if row % 4 // 2 == lane]
+        for n, row in enumerate(lane_rows):
+            p0, p1 = cancelling[n % len(cancelling)]
+            for s, value in enumerate((p0, p1, -p0, 0)):
+                weights[row][32 * s] = value
+
+    beats = []
+    for tile in range(TILES):
+        while True:
+            weights, wscales = random_tile(rng, 118, 136)
+            if strip_rows_distinct(weights):
+                break
+        cluster.weights[tile] = weights
+        cluster.wscales[tile] = wscales
+        beats += load_beats(model, weights, wscales, tile)
+    return cluster, beats
+
+
+def shuffled_load(model, rng, cluster):
+    """Set A in random order, a quarter of the words first written with other data."""
+    finals = []
+    for tile in range(TILES):
+        finals += load_beats(model, cluster.weights[tile], cluster.wscales[tile], tile)
+    # wgt_addr is ignored for a scale beat
+    finals = [(tile, scale, rng.getrandbits(10) if scale else addr, data) for tile, scale, addr, data in finals]
+    rng.shuffle(finals)
+    # the final beat of tile 5's micro-tile (0, 0) goes last, beside the first activation beat
+    last = next(beat for beat in finals if beat[0] == 5 and beat[1] == 0 and beat[2] == 0)
+    finals.remove(last)
+    order = list(finals)
+    for beat in finals:
+        tile, scale, addr, data = beat
+        if scale or rng.random() < 0.25:
+            position = order.index(beat)
+            for _ in range(rng.choice((1, 1, 2))):
+                if rng.random() < 0.5:
+                    other = data ^ ((1 << 128) - 1)
+                else:
+                    other = rng.getrandbits(128)
+                if scale:
+                    # stay within legal codes so a missed overwrite shows as wrong values, not NaN
+                    other = 0
+                    for byte in range(16):
+                        other |= rng.randint(100, 150) << (8 * byte)
+                spot = rng.randint(max(0, position - 3000), position)
+                order.insert(spot, (tile, scale, addr, other))
+                position += 1
+    # back-to-back overwrites of one address
+    tile, scale, addr, data = order[-1]
+    order.insert(len(order) - 1, (tile, scale, addr, data ^ (1 << 127)))
+    order.append((5, 0, 0, last[3] ^ ((1 << 128) - 1)))
+    order.append(last)
+    return order
+
+
+def updates(model, rng, cluster, targets):
+    beats = []
+    for tile, kind, r, c in targets:
+        if kind == "scale":
+            wscales = [[rng.randint(118, 136) for _ in range(4)] for _ in range(4)]
+            beat = (tile, 1, 0, model.scale_word(wscales))
+        else:
+            weights = [row[:] for row in cluster.weights[tile]]
+            for i in range(4):
+                for j in range(4):
+                    weights[4 * r + i][4 * c + j] = rng.randint(-128, 127)
+            beat = (tile, 0, (r << 5) | c, model.microtile_word(weights, r, c))
+        beats.append(beat)
+    return beats
+
+
+def numerics_set(model, rng):
+    cluster = Cluster()
+    ranges = {0: (200, 254), 1: (0, 60), 2: (0, 254), 3: (100, 150), 6: (225, 240), 7: (95, 110)}
+    for tile, (low, high) in ranges.items():
+        cluster.weights[tile], cluster.wscales[tile] = random_tile(rng, low, high)
+    # sparse weights with cancelling pairs
+    for row in cluster.weights[2]:
+        for col in range(128):
+            if rng.random() < 0.7:
+                row[col] = 0
+        for col in range(0, 128, 2):
+            if rng.random() < 0.3:
+                row[col + 1] = min(-row[col], 127)
+    # NaN block scales
+    cluster.wscales[3][1][2] = 255
+    cluster.wscales[3][3][0] = 255
+
+    # directed sequences of block values, driven by a unit activation vector
+    # with scales 127, 127, 0, 0: blocks 0 and 1 weigh 2^127, blocks 2 and 3 weigh 2^-150
+    directed = [
+        (-1, 2, 0, 0), (0, 0, 2, 1), (127, 127, 0, 0), (127, -127, 0, 0),
+        (1, 1, 0, 0), (-1, -1, 0, 0), (0, 0, -2, 0), (0, 0, 0, 1),
+        (0, 0, 0, -1), (0, 0, 0, -3), (0, 0, 0, 0), (0, 0, 2, -2),
+        (0, 0, -1, 0), (1, -1, 0, 0), (0, 0, -2, 1), (0, 0, 10, 1),
+        (0, 0, 127, 127), (-128, 0, 0, 0), (1, 0, -128, 0), (-1, 1, -1, 1),
+    ]
+    weights, wscales = random_tile(rng, 100, 150)
+    wscales[0] = [254, 254, 104, 104]
+    for s, code in enumerate((254, 254, 104, 104)):
+        wscales[s][0] = code
+    for n, values in enumerate(directed):
+        for s, value in enumerate(values):
+            weights[1 + n][32 * s] = value
+            weights[32 * s][1 + n] = value
+    cluster.weights[4], cluster.wscales[4] = weights, wscales
+
+    # overflow threshold: blocks weigh 2^121, 2^114, 2^107, 2^102 with activation scale 127
+    threshold = [
+        (127, 127, 127, 30), (127, 127, 127, 29), (127, 127, 127, 28), (127, 127, 127, 31),
+        (-127, -127, -127, -30), (-127, -127, -127, -29), (-128, 127, 127, 127), (127, 127, 127, -128),
+    ]
+    weights, wscales = random_tile(rng, 100, 150)
+    wscales[0] = [248, 241, 234, 229]
+    for n, values in enumerate(threshold):
+        for s, value in enumerate(values):
+            weights[1 + n][32 * s] = value
+    cluster.weights[5], cluster.wscales[5] = weights, wscales
+
+    # Deep cancellations in tile 5, rows 33 to 63, for the third pass (unit
+    # activations, scales 127): blocks weigh 1, 2^-17, 1 and 1, and the third
+    # block takes back the first, leaving the second alone. The normalizing
+    # shift then finds the leading one at bit 9 + lead(p1) - lead(p0) of the
+    # sum, so each lane sees every position from 3 to 16.
+    cancelling = [
+        (100, 1), (-33, -1), (20, 1), (-9, -1), (5, 1), (-3, -1), (1, 1),
+        (-1, -2), (1, 7), (-1, -13), (1, 17), (-1, -45), (1, 100), (-1, -128),
+    ]
+    wscales[1] = [127, 110, 127, 127]
+    for lane in range(2):
+        lane_rows = [row for row in range(33, 64) if row % 4 // 2 == lane]
+        for n, row in enumerate(lane_rows):
+            p0, p1 = cancelling[n % len(cancelling)]
+            for s, value in enumerate((p0, p1, -p0, 0)):
+                weights[row][32 * s] = value
+
+    # Subnormal second blocks in tile 5, micro-tile rows 16 and 20, for the
+    # first and third passes: blocks weigh 1 and 2^-127. With res_ready
+    # throttled, the tiles stop between the two adds of the second block in
+    # every fourth micro-tile row. Each even strip row adds +-2^-127 to +0,
+    # which only the marker keeps subnormal. The odd row beside it has no
+    # marker (accumulator near 1) or one five places lower (127 * 2^-127), so
+    # a marker taken from the wrong add shows.
+    wscales[2][0:2] = [127, 0]
+    pairs = {"none": [(0, 1, 0, 0), (1, 3, 0, 0)], "lower": [(0, -1, 0, 0), (0, 127, 0, 0)]}
+    for first_row, kinds in ((64, ("none", "lower")), (80, ("lower", "none"))):
+        for lane, kind in enumerate(kinds):
+            for k, values in enumerate(pairs[kind]):
+                for s, value in enumerate(values):
+                    weights[first_row + 2 * lane + k][32 * s] = value
+
     beats = []
     for tile in range(TILES):
         beats += load_beats(model, cluster.weights[tile], cluster.wscales[tile], tile)
