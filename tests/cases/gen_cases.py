@@ -62,6 +62,11 @@ def strip_rows_distinct(weights):
     return True
 
 
+def moderate_scale(code):
+    # directed sums stay normal and finite in tiles drawn at either end of the scale range
+    return min(max(code, 80), 240)
+
+
 def load_beats(model, weights, wscales, tile):
     beats = [(tile, 1, 0, model.scale_word(wscales))]
     for r in range(32):
@@ -273,37 +278,48 @@ def numerics_set(model, rng):
             weights[1 + n][32 * s] = value
     cluster.weights[5], cluster.wscales[5] = weights, wscales
 
-    # Deep cancellations in tile 5, rows 33 to 63, for the third pass (unit
-    # activations, scales 127): blocks weigh 1, 2^-17, 1 and 1, and the third
-    # block takes back the first, leaving the second alone. The normalizing
-    # shift then finds the leading one at bit 9 + lead(p1) - lead(p0) of the
-    # sum, so each lane sees every position from 3 to 16.
+    # Deep cancellations in every tile for the third pass (unit activations,
+    # scales 127): three blocks weigh 1, 2^-17 and 1 relative to each other,
+    # and the third takes back the first, leaving the second alone. The
+    # normalizing shift then finds the leading one at bit 9 + lead(p1) -
+    # lead(p0) of the sum, so each lane sees every position from 3 to 16.
+    # Tile 3 uses rows 1 to 31 because of its NaN scale, and tile 4 starts at
+    # block 1 because its transposed sequences hold the block 0 scales.
     cancelling = [
         (100, 1), (-33, -1), (20, 1), (-9, -1), (5, 1), (-3, -1), (1, 1),
         (-1, -2), (1, 7), (-1, -13), (1, 17), (-1, -45), (1, 100), (-1, -128),
     ]
-    wscales[1] = [127, 110, 127, 127]
-    for lane in range(2):
-        lane_rows = [row for row in range(33, 64) if row % 4 // 2 == lane]
-        for n, row in enumerate(lane_rows):
-            p0, p1 = cancelling[n % len(cancelling)]
-            for s, value in enumerate((p0, p1, -p0, 0)):
-                weights[row][32 * s] = value
+    for tile in range(TILES):
+        weights, wscales = cluster.weights[tile], cluster.wscales[tile]
+        first_row = 1 if tile == 3 else 33
+        first_block = 1 if tile == 4 else 0
+        quarter = first_row // 32
+        code = moderate_scale(wscales[quarter][first_block])
+        wscales[quarter][first_block:first_block + 3] = [code, code - 17, code]
+        for lane in range(2):
+            lane_rows = [row for row in range(first_row, first_row + 31) if row % 4 // 2 == lane]
+            for n, row in enumerate(lane_rows):
+                p0, p1 = cancelling[n % len(cancelling)]
+                values = [0] * first_block + [p0, p1, -p0] + [0] * (1 - first_block)
+                for s, value in enumerate(values):
+                    weights[row][32 * s] = value
 
-    # Subnormal second blocks in tile 5, micro-tile rows 16 and 20, for the
-    # first and third passes: blocks weigh 1 and 2^-127. With res_ready
+    # Subnormal second blocks in every tile, micro-tile rows 16 and 20, for
+    # the first and third passes: block 1 weighs 2^-127. With res_ready
     # throttled, the tiles stop between the two adds of the second block in
     # every fourth micro-tile row. Each even strip row adds +-2^-127 to +0,
     # which only the marker keeps subnormal. The odd row beside it has no
-    # marker (accumulator near 1) or one five places lower (127 * 2^-127), so
-    # a marker taken from the wrong add shows.
-    wscales[2][0:2] = [127, 0]
+    # marker (accumulator far above the subnormal range) or one five places
+    # lower (127 * 2^-127), so a marker taken from the wrong add shows.
     pairs = {"none": [(0, 1, 0, 0), (1, 3, 0, 0)], "lower": [(0, -1, 0, 0), (0, 127, 0, 0)]}
-    for first_row, kinds in ((64, ("none", "lower")), (80, ("lower", "none"))):
-        for lane, kind in enumerate(kinds):
-            for k, values in enumerate(pairs[kind]):
-                for s, value in enumerate(values):
-                    weights[first_row + 2 * lane + k][32 * s] = value
+    for tile in range(TILES):
+        weights, wscales = cluster.weights[tile], cluster.wscales[tile]
+        wscales[2][0:2] = [moderate_scale(wscales[2][0]), 0]
+        for first_row, kinds in ((64, ("none", "lower")), (80, ("lower", "none"))):
+            for lane, kind in enumerate(kinds):
+                for k, values in enumerate(pairs[kind]):
+                    for s, value in enumerate(values):
+                        weights[first_row + 2 * lane + k][32 * s] = value
 
     beats = []
     for tile in range(TILES):
