@@ -2,19 +2,19 @@ name,figure,value
 mxu_cluster,bench_peak_from_ns,11084
 mxu_cluster,bench_peak_to_ns,13359
 mxu_cluster,bench_products_per_cycle,256
-mxu_cluster,cell_area_um2,3148.14
+mxu_cluster,cell_area_um2,3188.54
 mxu_cluster,core_area_um2,279132
 mxu_cluster,die_area_um2,280000
 mxu_cluster,excepted_endpoints,1756
 mxu_cluster,exceptions,27
-mxu_cluster,hold_slack_ns,0.006995
+mxu_cluster,hold_slack_ns,0.00619
 mxu_cluster,max_delays_ns,13.611
 mxu_cluster,period_ns,1.111
-mxu_cluster,power_mw,299.33
-mxu_cluster,setup_slack_ns,0.02236
-mxu_cluster,synth_cells,16824
-mxu_cluster,timed_endpoints,18065
-mxu_cluster,wire_length_um,526192
+mxu_cluster,power_mw,299.211
+mxu_cluster,setup_slack_ns,0.030689
+mxu_cluster,synth_cells,16814
+mxu_cluster,timed_endpoints,18069
+mxu_cluster,wire_length_um,528843
 mxu_tile,bench_peak_from_ns,11084
 mxu_tile,bench_peak_to_ns,13359
 mxu_tile,bench_products_per_cycle,256
