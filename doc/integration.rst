@@ -206,27 +206,16 @@ drop in the chip's package and bumps is therefore not part of the cluster's
 budget and must be held separately by the chip.
 
 The sign-off command takes power and drop over the peak window of the
-workload (its passes 1 to 4). On run cluster_010 the cluster draws
-299.3 mW there, 287 mW of it on VDD_TILE (each tile 35.86 mW, run
-tile_010) and 12.4 mW on VDD_AON. The cluster grid drops 0.965% on
-VDD_TILE, 0.799% on VDD_AON and 0.926% on VSS, and the tile 0.216% on VDD
-and 0.206% on VSS. Both levels together reach 1.476% on VDD_TILE, 0.999%
-on VDD_AON and 1.415% on VSS at 1.25 times that power, against 3%, so the
-grid keeps its limits with 11% more current as well. ``make ir-maps``
-writes these figures as ``VDD_TILE.rpt`` and ``VDD_AON.rpt`` with their
-maps, and ``make handoff`` hands the reports off.
-
-These figures are of runs cluster_010 and cluster_011, whose mesh has no
-monitor window (section "Monitor keep-out"). The project's grid trial on
-the floorplan of the full flow, which is an estimate and not a sign-off
-figure, puts the cluster grid's drop at the peak at 0.919% on VDD_TILE and
-0.866% on VSS with the window, against 0.937% and 0.855% without it (at
-1.25 times, 1.148% and 1.083% against 1.171% and 1.069%). Tiles 300 um
-from the window move by as much, so the change is within what the trial
-resolves. On a floorplan the trial puts no load on VDD_AON. No sign-off
-drop figure of the mesh with the window is on record yet: run cluster_012
-loaded the tiles from Liberty alone, and run cluster_013 has not reached
-its sign-off.
+workload (its passes 1 to 4). On run cluster_014 the cluster draws
+299.2 mW there, 287 mW of it on VDD_TILE (each tile 35.86 mW, run
+tile_014) and 12.3 mW on VDD_AON. The cluster grid, with the monitor window
+cut out of its M8/M9 mesh (section "Monitor keep-out"), drops 0.965% on
+VDD_TILE, 0.958% on VDD_AON and 0.926% on VSS, and the tile 0.216% on VDD
+and 0.206% on VSS. Both levels together reach 1.476% on VDD_TILE, 1.198%
+on VDD_AON and 1.415% on VSS at 1.25 times that power, against 3%.
+``make ir-maps`` writes these figures as ``VDD_TILE.rpt`` and
+``VDD_AON.rpt`` with their maps, and ``make handoff`` hands the reports
+off.
 
 Rail controller
 ---------------
@@ -449,8 +438,8 @@ corner with a 10% derate, so these figures are estimates:
   clock energy at 900 MHz and 0.13 mW leakage) plus a fixed amount, so
   that each counts at least 5 mW as the specification asks (5.22 to
   5.34 mW with the 2.55 mW adder). The banks are 21.1 mW of the tile's
-  35.86 mW (run tile_010) and about 169 mW of the cluster's 299.3 mW (run
-  cluster_010), and the IR-drop figures of both levels rest on this power.
+  35.86 mW (run tile_014) and about 169 mW of the cluster's 299.2 mW (run
+  cluster_014), and the IR-drop figures of both levels rest on this power.
 
 Every tile port is registered, so no arc of the tile's Liberty views, and
 no path that the cluster's views describe, passes through a bank.
@@ -458,18 +447,16 @@ no path that the cluster's views describe, passes through a bank.
 Sign-off status
 ---------------
 
-The specification's limits now take power and drop over the peak window.
-The tile's database is release 1.1's (runs tile_008 to tile_010 hash
-equal), and under the new limits its sign-off gave SIGNOFF PASS with 28
-checks, the lock among them (run tile_010). The top was rebuilt with the
-denser M8/M9 mesh (run cluster_010): routed to GDS with the tiles merged
-and repaired by the scripted ECO stage, its recording sign-off run gave
-SIGNOFF PASS with 29 checks, the lock among them (setup +22.4 ps at SS,
-hold +7.0 ps at FF, no slew, routing or DRC marker, LVS, drop and
-gate-level simulation passing). That run was made in a working checkout
-whose tile flow had been run just before from the same sources. Against
-the figures that those runs recorded, ``--release`` gave SIGNOFF PASS at
-both levels (tile 29 checks, top 30 checks). One ``make signoff`` from a
-clean checkout of this grid is still to come. The views that
-``make handoff`` builds from these databases are the hand-off views
-(on runs tile_010 and cluster_010, ``make handoff`` and ``make handoff-check`` passed: 13 view items at each level and 31 UPF items; runs/excerpts/cluster_010_handoff.txt).
+Both levels were built from their sources by one ``make signoff`` on a
+clean checkout of commit ``e4b8d67`` (runs tile_014 and cluster_014). The
+tile's netlist is the same as in runs tile_008 to tile_011, and its
+recording sign-off run gave SIGNOFF PASS with 28 checks, the lock among
+them. The top, with the monitor window in its mesh, was routed to GDS with
+the tiles merged and repaired by the scripted ECO stage, and its recording
+sign-off run gave SIGNOFF PASS with 29 checks, the lock among them (setup
++30.7 ps at SS, hold +6.2 ps at FF, no slew, routing or DRC marker, LVS,
+drop and gate-level simulation passing). Every check of ``make verify``
+passed in the same run. ``make handoff`` was last run on runs tile_010
+and cluster_010, where it and ``make handoff-check`` passed (13 view items
+at each level and 31 UPF items; runs/excerpts/cluster_010_handoff.txt), and
+has not been run on the databases of run 14.

@@ -1029,8 +1029,8 @@ between the two times that it prints (11,084 to 13,359 ns). Power and drop
 are taken over that window. Each SRAM counts at least 5 mW there (the
 macro's Liberty gives 2.67 to 2.79 mW, of which 2.43 mW is its clock
 energy at 900 MHz, and the limits add 2.55 mW), about 169 mW for 32
-macros. The routed cluster of run cluster_010 measured 299.3 mW over the
-window: 287 mW on VDD_TILE (35.86 mW a tile, run tile_010) and 12.4 mW on
+macros. The routed cluster of run cluster_014 measured 299.2 mW over the
+window: 287 mW on VDD_TILE (35.86 mW a tile, run tile_014) and 12.3 mW on
 VDD_AON. The whole-run mean, which release 1.1 took, was 223.5 mW. At 1.25
 times the peak and 0.7 V, each of the 49 VDD_TILE bumps carries about
 10.5 mA. That is about 1.3 W/mm2 over the cluster and 2.2 W/mm2 over the
@@ -1041,8 +1041,8 @@ points across its pad footprint on the straps below it.
 The M8 and M9 straps are 1.4 um wide every 2.5 um, each net 28% of each
 layer. Release 1.1's mesh, 1.6 um straps every 5 um, reached the cluster
 grid's 1.8% share on VDD_TILE at the peak (1.80%, grid trial); the denser
-mesh drops 0.965% on VDD_TILE, 0.799% on VDD_AON and 0.926% on VSS (run
-cluster_010), and with the tile's 0.216% both levels reach 1.476% on
+mesh, with the monitor window, drops 0.965% on VDD_TILE, 0.958% on VDD_AON
+and 0.926% on VSS (run cluster_014), and with the tile's 0.216% both levels reach 1.476% on
 VDD_TILE at 1.25 times, so 11% more current, for a faster grade of the
 core clock, stays within every share.
 

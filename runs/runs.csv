@@ -79,3 +79,8 @@ tile_012,2026-12-22,mxu_tile,signoff,2c87d03,0.024,0.000,0.009,0,0,5406,"signoff
 cluster_012,2026-12-22,mxu_cluster,signoff,2c87d03,0.031,0.000,0.006,0,0,3189,"layout of commit 2c87d03 (monitor window in the mesh; top RTL changes) in a working clone, 8 threads: top flow 73.7 minutes, ECO 30.4 (35 cells); sign-off run beside the tile's and not after it: 28 checks pass (drc, lvs, slack 39 of 39, gatesim 24 of 24, synth 16,814 cells) and levels FAIL because no tile run had judged the GDS yet, so power read 12.29 mW and its ir result is not valid; levels and power run again alone: levels PASS, 299.21 mW; make verify not complete in one run (scan passed once the tile reports were copied); databases not kept"
 tile_013,2026-12-22,mxu_tile,signoff,a396e7f,0.024,0.000,0.009,0,0,5406,"make signoff SIGNOFF_FLAGS=--record on a clean clone (tile flow 36.5 minutes, sign-off 11.9 minutes): SIGNOFF PASS with 28 checks; 6_final.v hash equal to tile_011's"
 cluster_013,2026-12-22,mxu_cluster,final,a396e7f,0.032,0.000,-,0,0,-,"the same make signoff: top flow to GDS in 38.4 minutes, no route marker, the flow's final report worst setup slack +32.4 ps at SS; the run was stopped in the timing ECO's detailed route, so the top has no sign-off verdict at this commit"
+tile_014,2026-12-22,mxu_tile,signoff,e4b8d67,0.024,0.000,0.009,0,0,5406,"make signoff SIGNOFF_FLAGS=--record on a clean clone (tile flow 47.6 minutes, views 1.2, sign-off 16.7 beside the top's flow): SIGNOFF PASS with 28 checks; 6_final.v hash equal to tile_011's; runs/excerpts/cluster_014_make_signoff.txt"
+cluster_014,2026-12-22,mxu_cluster,signoff,e4b8d67,0.031,0.000,0.006,0,0,3189,"the same make signoff: top flow 65.0 minutes, ECO 32.1 (35 cells, one clean route session), sign-off 57.1: SIGNOFF PASS with 29 checks, mesh with the monitor window; 299.21 mW; drop VDD_TILE 0.965% VDD_AON 0.958% VSS 0.926%"
+cluster_014,2026-12-22,both,verify,e4b8d67,0.024,0.000,0.006,-,-,-,"make -k verify inside that make signoff in 32.6 minutes: every check passes (reset; scan 4 tile and 10 cluster chains; power cycle 7 of 7; flat timing 4 reports; window 0 shapes on M8 or M9; clamp 5.27 ns; drop at 1.25 times VDD_TILE 1.476% VDD_AON 1.198% VSS 1.415%; UPF 31 of 31); 236 minutes in all"
+tile_014,2026-12-22,mxu_tile,function,5c68605,-,-,-,-,-,-,"signoff run --only design,bench,gatesim,coverage,mutants --record on tile_014's databases at commit 5c68605 (numerics data and throttled replay): 5 checks pass; mutants 30 of 30 and 19 of 20 caught"
+cluster_014,2026-12-22,mxu_cluster,function,5c68605,-,-,-,-,-,-,"the same checks on cluster_014's databases at 5c68605: 5 checks pass; mutants 28 of 30 and 18 of 20 caught; gatesim 24 of 24"

@@ -10,98 +10,67 @@ tiles, merges their 256-bit results, and holds the AHB-Lite register port,
 the rail sequencer and the clamps. The tiles are one hardened partition on a
 switched rail (VDD_TILE); the top is always on (VDD_AON).
 
-![routed cluster (run cluster_010): eight tiles in two rows around the spine, the monitor keep-out a third of the way from the west edge](doc/images/cluster_routed.png)
+![routed cluster (run cluster_014): eight tiles in two rows around the spine, the monitor keep-out a third of the way from the west edge](doc/images/cluster_routed.png)
 
 ## Status
 
-Release 1.2 is commit `ae549af`. `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone of it passed end to end in 248 minutes (runs tile_011 and
-cluster_011; runs/excerpts/cluster_011_make_signoff.txt): tile SIGNOFF PASS
-with 28 checks, top SIGNOFF PASS with 29 checks, the lock among them at
-both levels, and every check of `make verify`. Its databases hash equal to
-those of runs tile_010 and cluster_010 (the flow repeats exactly at 8
-threads), so the `--release` runs on those databases (tile 29 checks, record
-17 of 17; top 30 checks, record 18 of 18) and `make handoff` apply to
-release 1.2 as well. The figures in the table below are of that release.
+Release 1.3 is the layout of commit `e4b8d67`. `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of it passed end to end in 236
+minutes (runs tile_014 and cluster_014;
+runs/excerpts/cluster_014_make_signoff.txt): tile SIGNOFF PASS with 28
+checks, top SIGNOFF PASS with 29 checks, the lock among them at both levels,
+and every check of `make verify`. Compared with release 1.2 (`ae549af`), a
+result word sent in the last cycle before the clamp now counts, an IDLE or
+BUSY data phase gets a zero-wait OKAY through a fabric reset, the size
+parameter P selects the tile's datapath (P = 32 synthesizes to the same tile
+as before, and the tile's netlist hashes equal to release 1.2's), and the
+cluster's M8/M9 mesh leaves a 20 x 20 um window over the monitor's bump.
 
-Since release 1.2, main has changed the top's RTL (a result word sent in
-the last cycle before the clamp now counts; an IDLE or BUSY data phase gets
-a zero-wait OKAY through a fabric reset), made the size parameter P select
-the tile's datapath (P = 32 synthesizes to the same tile as before), cut a
-20 x 20 um window over the monitor's bump out of the cluster's M8/M9 mesh,
-added bench tests and CI steps for these, and completed the interface and
-specification. At commit `a396e7f`:
-
-* CI (`.ci/run` on a clean clone, empty HOME): 11 of 11 steps pass in
-  20.2 minutes (6 threads, beside a layout run).
-* Tile: SIGNOFF PASS, 28 checks, on a clean clone (run tile_013); its
-  netlist hashes equal to release 1.2's.
-* Top: routed to GDS with the window, no route marker, worst setup slack
-  +32.4 ps at SS in the flow's final report (run cluster_013). That run was
-  stopped in its timing ECO, so the top has no sign-off verdict at this
-  commit. An earlier layout of commit `2c87d03` (run cluster_012, the same
-  RTL and mesh) passed 28 of 29 sign-off checks, DRC and LVS among them
-  (setup +30.7 ps, hold +6.2 ps); its `levels` check failed only because it
-  ran before the tile's run had judged the GDS, and passed when run again
-  alone (power 299.21 mW). Its drop figures were taken with the tiles
-  loaded from Liberty alone and are not valid. The databases of that run
-  were not kept.
-
-A clean `make signoff` of main is the open step (open items).
+After `e4b8d67`, main changed only the testbench's numerics run and its case
+data (mutants below) and the records. The sign-off command's design, bench,
+gatesim, coverage and mutant checks were run again with `--record` on run
+14's databases at commit `5c68605` and pass at both levels (tile 30 of 30
+and 19 of 20 mutants caught, top 28 of 30 and 18 of 20).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | 256 products per cycle | 256, exactly 512 cycles a pass with alternating directions | bench `test=workload` |
-| testbench | every run passes | 15 of 15 runs on the RTL; 44 of 44 from random and all-ones starts | sign-off `bench`; `random_start.sh` in CI |
-| mutants, coverage | the specification's bars | both levels pass | sign-off, in CI |
-| gate-level simulation | every run passes | tile 22 of 22, top 22 of 22 | sign-off `gatesim`, tile_010 and cluster_010 |
-| size | 34,700 cells a tile and 18,700 for the top planned; the size check allows 1.5 times, 52,000 and 28,000 | 33,176 and 16,824 cells synthesized (specification, "Size parameter") | sign-off `size` |
-| tile outline | 148 x 140 um goal | 148 x 140 um (20,720 um2) | tile_010 |
-| tile utilization | 54% | 55.4% routed | own measure, tile_010 |
-| cluster outline | 280,000 um2 goal, about 2:1 | 700 x 400 um, 14 bump columns, 9 bump rows | cluster_010 |
-| channels | at most 12 um | 11.98 um | own measure, cluster_010 |
-| monitor keep-out | 30 x 30 um, nothing below M8 | no cell, signal wire or supply shape below M8 | own measure, cluster_010 |
-| SLVT share | at most 25% of cells | tile 2.6%, top 0% | own measure, cluster_010 |
-| activation latency | at most 4 cycles | 4 register stages to every tile's segment queue | own measure, cluster_010 |
-| core clock, tile | 1.111 ns at SS 0.63 V 100 C, 5% derates | setup +23.6 ps, hold +9.0 ps, every corner and mode | tile_010 sign-off |
-| core clock, top | the same | setup +22.4 ps at SS, hold +7.0 ps at FF, every corner and mode | cluster_010 sign-off |
-| flat timing | met across both levels | met in both modes at both corners: setup +22.4 ps at SS, hold +7.0 ps at FF; out of the tiles +27.8 ps hold at FF | own script, cluster_010 |
-| clock tree, top | balanced to the tiles | trunk and local trees; the sign-off `clocks` check passes (16 items): port registers within 18.3 ps of their mean at SS, clock slew at most 43.6 ps | cluster_010 |
+| testbench | every run passes | 12 of 12 runs on the RTL (16 of 16 bench items); 52 of 52 from random and all-ones starts; 12 of 12 at P = 16 | sign-off `bench`; `random_start.sh` and `p16_bench.sh` in CI |
+| mutants, coverage | the specification's bars | tile 30 of 30 and 19 of 20 caught, top 28 of 30 and 18 of 20; lines 100%, branches 99.1% and 99.6% | sign-off, `5c68605` on run 14's databases, and in CI |
+| gate-level simulation | every run passes | tile 22 of 22, top 24 of 24 | sign-off `gatesim`, tile_014 and cluster_014 |
+| size | 34,700 cells a tile and 18,700 for the top planned; the size check allows 1.5 times, 52,000 and 28,000 | 33,176 and 16,814 cells synthesized (specification, "Size parameter") | sign-off `size` |
+| tile outline | 148 x 140 um goal | 148 x 140 um (20,720 um2) | tile_014 |
+| tile utilization | 54% | 55.4% routed | own measure, tile_014 |
+| cluster outline | 280,000 um2 goal, about 2:1 | 700 x 400 um, 14 bump columns, 9 bump rows | cluster_014 |
+| channels | at most 12 um | 11.98 um | own measure, cluster_014 |
+| monitor keep-out | 30 x 30 um, nothing below M8, the bump above it the monitor's | no cell, signal wire or supply shape below M8; no shape on M8 or M9 in the 20 x 20 um window | own measure, cluster_014 |
+| SLVT share | at most 25% of cells | tile 2.6%, top 0% | own measure, cluster_014 |
+| activation latency | at most 4 cycles | 4 register stages to every tile's segment queue | own measure, cluster_014 |
+| core clock, tile | 1.111 ns at SS 0.63 V 100 C, 5% derates | setup +23.6 ps, hold +9.0 ps, every corner and mode | tile_014 sign-off |
+| core clock, top | the same | setup +30.7 ps at SS, hold +6.2 ps at FF, every corner and mode | cluster_014 sign-off |
+| flat timing | met across both levels | met in both modes at both corners: setup +23.6 ps at SS, hold +6.2 ps at FF; out of the tiles +20.8 ps hold at FF | own script, cluster_014 |
+| clock tree, top | balanced to the tiles | trunk and local trees; the sign-off `clocks` check passes (16 items): port registers within 21.6 ps of their mean at SS, clock slew at most 43.1 ps | cluster_014 |
 | slew | 320 ps on data, 60 ps on clock pins | met at every corner, both levels | sign-off `electrical` |
-| routing | clean | no marker at either level | sign-off `routing`, tile_010 and cluster_010 |
-| DRC, LVS | clean | both pass at both levels (the top with the tiles' GDS merged; DRC on 560 of 2,800 windows, drawn by the command) | sign-off, tile_010 and cluster_010 |
-| IR drop, each level's share, at the peak | tile 0.6%, cluster grid 1.8% | tile VDD 0.216%, VSS 0.206%; cluster VDD_TILE 0.965%, VDD_AON 0.799%, VSS 0.926% | sign-off `ir`, tile_010 and cluster_010 |
-| IR drop, both levels at 1.25 times the peak | 3% on VDD_TILE and VDD_AON | VDD_TILE 1.476% (margin 1.524%), VDD_AON 0.999% (margin 2.001%); VSS 1.415% | `make ir-maps`, tile_010 and cluster_010 |
-| SRAM power | at least 5 mW a macro over the peak window | 5.22 to 5.34 mW (Liberty 2.67 to 2.79 mW and the specification's 2.55 mW adder); estimates, on the SRAM's typical-only view | `make ir-maps`, tile_010 |
-| power | | over the peak window: tile 35.86 mW (clock 2.69, sequential 3.55, combinational 8.51, macro 21.12); cluster 299.33 mW (tiles 286.92, the top's cells 12.41) | sign-off `power`, tile_010 and cluster_010 |
-| power cycle | no unknown past a clamp, results equal to the model | 7 of 7 cases pass (three clamp phases, results held in the merge stages, a pending beat, a power-down over the register port, a rail fault), 12.4 minutes 7 at a time | `make verify-power-cycle`, cluster_010 netlists |
-| rail hold after a fault | the clamp within the 10 ns that the chip holds VDD_TILE | last clamp at most 5.23 ns after `rail_good` falls (slow corner), margin 4.77 ns | own clamp measure, cluster_010 |
-| reset, scan | no unknown control output; every chain shifts and captures | pass; 10 cluster chains, 4 tile chains | `make verify-reset verify-scan`, cluster_010 |
-| UPF | every element and supply resolves | 31 of 31 items | `make verify-upf`, cluster_010 |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`--record`, the lock among them), on release 1.1's tile database under the peak-window limits; `--release` SIGNOFF PASS, 29 checks, record 17 of 17 | tile_010 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`, the lock among them); `--release` SIGNOFF PASS, 30 checks, record 18 of 18 | cluster_010 |
+| routing | clean | no marker at either level | sign-off `routing`, tile_014 and cluster_014 |
+| DRC, LVS | clean | both pass at both levels (the top with the tiles' GDS merged; DRC on 560 of 2,800 windows, drawn by the command) | sign-off, tile_014 and cluster_014 |
+| IR drop, each level's share, at the peak | tile 0.6%, cluster grid 1.8% | tile VDD 0.216%, VSS 0.206%; cluster VDD_TILE 0.965%, VDD_AON 0.958%, VSS 0.926% | sign-off `ir`, tile_014 and cluster_014 |
+| IR drop, both levels at 1.25 times the peak | 3% on VDD_TILE and VDD_AON | VDD_TILE 1.476% (margin 1.524%), VDD_AON 1.198% (margin 1.802%); VSS 1.415% | `make ir-maps`, tile_014 and cluster_014 |
+| SRAM power | at least 5 mW a macro over the peak window | 5.22 to 5.34 mW (Liberty 2.67 to 2.79 mW and the specification's 2.55 mW adder); estimates, on the SRAM's typical-only view | `make ir-maps`, tile_014 |
+| power | | over the peak window: tile 35.86 mW (clock 2.69, sequential 3.55, combinational 8.51, macro 21.12); cluster 299.21 mW (tiles 286.92, the top's cells 12.29) | sign-off `power`, tile_014 and cluster_014 |
+| power cycle | no unknown past a clamp, results equal to the model | 7 of 7 cases pass (three clamp phases, results held in the merge stages, a pending beat, a power-down over the register port, a rail fault), 13.1 minutes 7 at a time | `make verify-power-cycle`, cluster_014 netlists |
+| rail hold after a fault | the clamp within the 10 ns that the chip holds VDD_TILE | last clamp at most 5.27 ns after `rail_good` falls (slow corner), margin 4.73 ns | own clamp measure, cluster_014 |
+| reset, scan | no unknown control output; every chain shifts and captures | pass; 10 cluster chains, 4 tile chains | `make verify-reset verify-scan`, cluster_014 |
+| UPF | every element and supply resolves | 31 of 31 items | `make verify-upf`, cluster_014 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`--record`, the lock among them) | tile_014 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`, the lock among them) | cluster_014 |
 
-The figures come from runs tile_010 and cluster_010 (commit `4b9a2b4`),
-which release 1.2's clean run (tile_011, cluster_011) repeated with equal
-databases and equal verdicts: those of the sign-off command from its
-recording runs (runs/excerpts/cluster_010_signoff.txt), those of
-`make verify` and `make ir-maps` from the same run
-(runs/excerpts/cluster_010_verify.txt).
-The top's worst setup path runs from `res_ready` into the output head
-registers: +22.4 ps at SS (+36.5 ps in release 1.1, about 1 ps on run
-cluster_006).
+The figures come from runs tile_014 and cluster_014 (make signoff on a
+clean clone of commit `e4b8d67`), those of the function checks from the
+rerun at `5c68605`. The top's worst setup path runs from `res_ready` into
+the output head registers (+30.7 ps at SS).
 
 ## Open items
 
-* Main since release 1.2 (commit `a396e7f`) has no top sign-off verdict:
-  one `make signoff` from a clean checkout of main is still to run. Its
-  last attempt (runs tile_013 and cluster_013) passed the tile's sign-off
-  and routed the top clean, and was stopped in the top's ECO. Release
-  1.2's clean run took 248 minutes: tile flow 51.7, tile views 1.1, tile
-  sign-off 15.9 (beside the top's flow), top flow 69.9, top ECO 38.4, top
-  sign-off 54.9, `make verify` 32.0.
-* The sign-off drop of the mesh with the monitor window is not on record
-  (the grid trial's estimate is in the integration notes, "IR drop").
 * signoff/pending is empty.
 * Release 1.1's top was not rebuilt under the peak-window limits; its
   cluster grid's drop at the peak (1.80% on VDD_TILE) is the grid trial's
@@ -135,15 +104,30 @@ cluster_006).
     about a core cycle. The interface ("Test") now states the entry
     sequence that keeps the four-phase rule; the bench is the
     specification's and stays as it is.
-  * One equivalent mutant survives in the tile result buffer (the spare is
-    loaded when the head is empty, which is harmless). The top's sign-off
-    sample of run cluster_010 left six survivors (27 of 30 caught over all
-    mutants, 17 of 20 of the control ones, against bars of 85% and 70%):
-    that one; `state == RESET` with a constant bit inverted in the
-    sequencer's request; `scan_en` stuck at 0 in the tile lanes' scan
-    enable; `add_valid` stuck at 1 in two accumulators; and a weight
-    router spine's `clear` stuck at 0. No test has been added for them yet;
-    the testbench is no longer in the locked set, so they are open.
+  * Mutant survivors. The tile's draw at `5c68605` leaves one, in the
+    result buffer, which is equivalent: the spare is loaded when the head
+    is empty, and the spare is read only when the buffer is full, which
+    takes a push at a count of one that loads it again. The top's draw
+    leaves that one and three more. `scan_en` stuck at 0 in the tile
+    lanes' scan enable (`scan_en && clamp_pass`) and a weight router
+    spine's `clear` stuck at 0 show at the ports only with `scan_en` high
+    while the tiles are on, since in the RTL `scan_en` only opens the clock
+    gates and the spine's stale data reaches a tile only under its valid
+    bit or an open gate. A bench test that raised `scan_en` with the tiles
+    on would shift the scan chains of the final netlists, which the
+    gate-level runs simulate, so no such test was added. `add_valid` stuck
+    at 1 in tile 0's first accumulator (its `stage_overflow` loading
+    outside an add) shows only where the throttled replay of the numerics
+    run stops that tile between the two adds of a strip on a row whose
+    overflow flag differs from the next row's. The directed data reaches
+    the stage marker and the normalizing shift in every tile and lane, but
+    not the overflow flag in every one, because the stops fall on
+    different rows in different tiles. Leading-one positions 0 to 2, 17 to
+    19 and 21 are not reached by the directed cancellations.
+  * The top's VDD_AON share of the drop rose from 0.799% (release 1.2) to
+    0.958% (cluster_014). Its worst point is a clock trunk buffer at
+    (347, 35) um, far from the monitor window, and the cause of the rise
+    was not analysed.
   * Figures through the SRAMs (bank timing, bank power and the drop they
     cause) rest on the macro's typical-only Liberty and are estimates.
   * The P = 16 bench run (`scripts/sim/p16_bench.sh`) checks the bench's
@@ -240,13 +224,11 @@ drop maps and the UPF check. It writes each stage's wall time to
 command refuses the two together). The sign-off command compares the
 locked limits only where it finds them beside the checkout; elsewhere its
 lock check reads N/A, which is no comparison, so run it from a checkout that
-has them beside it. Stage times of run cluster_009 (`make signoff` on a
-clean clone of commit `01e5c31`, 8 threads a flow, 6 for the tile's
-sign-off beside the top's flow): tile flow 67.0 minutes, tile views 1.6,
-tile sign-off 19.4, top flow 81.0 (tree 3.2, global route 22.4, detailed
-route 46.3), top ECO 50.4 (two route sessions), top sign-off 68.5,
-`make verify` 49.5; 318 minutes in all. Run cluster_010 (the new grid, in
-the working checkout) is under "Open items".
+has them beside it. Stage times of runs tile_014 and cluster_014 (`make signoff` on a clean
+clone of commit `e4b8d67`, 8 threads a flow, 6 for the tile's sign-off
+beside the top's flow): tile flow 47.6 minutes, tile views 1.2, tile
+sign-off 16.7, top flow 65.0, top ECO 32.1 (35 cells, one route session of
+27.2 minutes), top sign-off 57.1, `make verify` 32.6; 236 minutes in all.
 
 Other targets: `make cases` regenerates the testbench's case files;
 `make tile-place` and `make cluster-place` run each level through
