@@ -84,3 +84,5 @@ cluster_014,2026-12-22,mxu_cluster,signoff,e4b8d67,0.031,0.000,0.006,0,0,3189,"t
 cluster_014,2026-12-22,both,verify,e4b8d67,0.024,0.000,0.006,-,-,-,"make -k verify inside that make signoff in 32.6 minutes: every check passes (reset; scan 4 tile and 10 cluster chains; power cycle 7 of 7; flat timing 4 reports; window 0 shapes on M8 or M9; clamp 5.27 ns; drop at 1.25 times VDD_TILE 1.476% VDD_AON 1.198% VSS 1.415%; UPF 31 of 31); 236 minutes in all"
 tile_014,2026-12-22,mxu_tile,function,5c68605,-,-,-,-,-,-,"signoff run --only design,bench,gatesim,coverage,mutants --record on tile_014's databases at commit 5c68605 (numerics data and throttled replay): 5 checks pass; mutants 30 of 30 and 19 of 20 caught"
 cluster_014,2026-12-22,mxu_cluster,function,5c68605,-,-,-,-,-,-,"the same checks on cluster_014's databases at 5c68605: 5 checks pass; mutants 28 of 30 and 18 of 20 caught; gatesim 24 of 24"
+tile_014,2026-12-22,mxu_tile,release,1ccb358,0.024,0.000,0.009,0,0,5406,"signoff run --release on tile_014's databases against the figures of its recording runs: SIGNOFF PASS with 29 checks, record 17 of 17; runs/excerpts/cluster_014_release.txt"
+cluster_014,2026-12-22,mxu_cluster,release,1ccb358,0.031,0.000,0.006,0,0,3189,"signoff run --release on cluster_014's databases: SIGNOFF PASS with 30 checks, record 18 of 18, levels and lock passing"

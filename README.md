@@ -30,7 +30,10 @@ After `e4b8d67`, main changed only the testbench's numerics run and its case
 data (mutants below) and the records. The sign-off command's design, bench,
 gatesim, coverage and mutant checks were run again with `--record` on run
 14's databases at commit `5c68605` and pass at both levels (tile 30 of 30
-and 19 of 20 mutants caught, top 28 of 30 and 18 of 20).
+and 19 of 20 mutants caught, top 28 of 30 and 18 of 20). Against the
+figures that those runs recorded, `--release` on the same databases at
+commit `1ccb358` gave SIGNOFF PASS at both levels (tile 29 checks, record 17
+of 17; top 30 checks, record 18 of 18; runs/excerpts/cluster_014_release.txt).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -61,8 +64,8 @@ and 19 of 20 mutants caught, top 28 of 30 and 18 of 20).
 | rail hold after a fault | the clamp within the 10 ns that the chip holds VDD_TILE | last clamp at most 5.27 ns after `rail_good` falls (slow corner), margin 4.73 ns | own clamp measure, cluster_014 |
 | reset, scan | no unknown control output; every chain shifts and captures | pass; 10 cluster chains, 4 tile chains | `make verify-reset verify-scan`, cluster_014 |
 | UPF | every element and supply resolves | 31 of 31 items | `make verify-upf`, cluster_014 |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`--record`, the lock among them) | tile_014 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`, the lock among them) | cluster_014 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`--record`, the lock among them); `--release` SIGNOFF PASS, 29 checks, record 17 of 17 | tile_014 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--record`, the lock among them); `--release` SIGNOFF PASS, 30 checks, record 18 of 18 | cluster_014 |
 
 The figures come from runs tile_014 and cluster_014 (make signoff on a
 clean clone of commit `e4b8d67`), those of the function checks from the
@@ -207,9 +210,9 @@ register starts, the RTL bench at P = 16, the tile flow through global
 placement with its checks, the sign-off command's early checks of both
 levels, the floorplan check of the placed tile, and the top's floorplan and
 grid on an abstract of the placed tile with its floorplan check (the
-monitor window among its items). It took 20.2 minutes on a clean clone of
-commit `a396e7f` with an empty HOME, at 6 flow threads beside the tile flow
-of run tile_013 (11 of 11 steps pass).
+monitor window among its items). It took 26.3 minutes on a clean clone of
+commit `09d66a8` with an empty HOME, at 6 flow threads beside the top's
+`--release` run (11 of 11 steps pass).
 
 `make signoff` runs outside CI. It takes both levels from their sources to
 GDS (`build/orfs/`), writes the tile's views, runs the tile's sign-off beside
