@@ -27,19 +27,20 @@ as before, and the tile's netlist hashes equal to release 1.2's), and the
 cluster's M8/M9 mesh leaves a 20 x 20 um window over the monitor's bump.
 
 After `e4b8d67`, main changed only the testbench's numerics run and its case
-data (mutants below) and the records. The sign-off command's design, bench,
-gatesim, coverage and mutant checks were run again with `--record` on run
-14's databases at commit `5c68605` and pass at both levels (tile 30 of 30
-and 19 of 20 mutants caught, top 28 of 30 and 18 of 20). Against the
-figures that those runs recorded, `--release` on the same databases at
-commit `1ccb358` gave SIGNOFF PASS at both levels (tile 29 checks, record 17
-of 17; top 30 checks, record 18 of 18; runs/excerpts/cluster_014_release.txt).
+data, to catch more mutants (open items), and the records. The sign-off
+command's design, bench, gatesim, coverage and mutant checks were run again
+with `--record` on the databases of runs tile_014 and cluster_014 at commit
+`5c68605` and pass at both levels (tile 30 of 30 and 19 of 20 mutants
+caught, top 28 of 30 and 18 of 20). Against the figures that those runs
+recorded, `--release` on the same databases at commit `1ccb358` gave
+SIGNOFF PASS at both levels (tile 29 checks, record 17 of 17; top 30
+checks, record 18 of 18; runs/excerpts/cluster_014_release.txt).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | 256 products per cycle | 256, exactly 512 cycles a pass with alternating directions | bench `test=workload` |
 | testbench | every run passes | 12 of 12 runs on the RTL (16 of 16 bench items); 52 of 52 from random and all-ones starts; 12 of 12 at P = 16 | sign-off `bench`; `random_start.sh` and `p16_bench.sh` in CI |
-| mutants, coverage | the specification's bars | tile 30 of 30 and 19 of 20 caught, top 28 of 30 and 18 of 20; lines 100%, branches 99.1% and 99.6% | sign-off, `5c68605` on run 14's databases, and in CI |
+| mutants, coverage | the specification's bars | tile 30 of 30 and 19 of 20 caught, top 28 of 30 and 18 of 20; lines 100%, branches 99.1% and 99.6% | sign-off at `5c68605` on the databases of run 14, and in CI |
 | gate-level simulation | every run passes | tile 22 of 22, top 24 of 24 | sign-off `gatesim`, tile_014 and cluster_014 |
 | size | 34,700 cells a tile and 18,700 for the top planned; the size check allows 1.5 times, 52,000 and 28,000 | 33,176 and 16,814 cells synthesized (specification, "Size parameter") | sign-off `size` |
 | tile outline | 148 x 140 um goal | 148 x 140 um (20,720 um2) | tile_014 |
