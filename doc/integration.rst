@@ -456,7 +456,7 @@ the tiles merged and repaired by the scripted ECO stage, and its recording
 sign-off run gave SIGNOFF PASS with 29 checks, the lock among them (setup
 +30.7 ps at SS, hold +6.2 ps at FF, no slew, routing or DRC marker, LVS,
 drop and gate-level simulation passing). Every check of ``make verify``
-passed in the same run. ``make handoff`` was last run on runs tile_010
-and cluster_010, where it and ``make handoff-check`` passed (13 view items
-at each level and 31 UPF items; runs/excerpts/cluster_010_handoff.txt), and
-has not been run on the databases of run 14.
+passed in the same run. On these databases ``make handoff`` and
+``make handoff-check`` passed (13 view items at each level and 31 UPF
+items; runs/excerpts/cluster_014_handoff.txt), and their views are the
+hand-off views.

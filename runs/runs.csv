@@ -86,3 +86,4 @@ tile_014,2026-12-22,mxu_tile,function,5c68605,-,-,-,-,-,-,"signoff run --only de
 cluster_014,2026-12-22,mxu_cluster,function,5c68605,-,-,-,-,-,-,"the same checks on cluster_014's databases at 5c68605: 5 checks pass; mutants 28 of 30 and 18 of 20 caught; gatesim 24 of 24"
 tile_014,2026-12-22,mxu_tile,release,1ccb358,0.024,0.000,0.009,0,0,5406,"signoff run --release on tile_014's databases against the figures of its recording runs: SIGNOFF PASS with 29 checks, record 17 of 17; runs/excerpts/cluster_014_release.txt"
 cluster_014,2026-12-22,mxu_cluster,release,1ccb358,0.031,0.000,0.006,0,0,3189,"signoff run --release on cluster_014's databases: SIGNOFF PASS with 30 checks, record 18 of 18, levels and lock passing"
+cluster_014,2026-12-22,both,handoff,e4b8d67,-,-,-,-,-,-,"make handoff and make handoff-check on the databases of tile_014 and cluster_014: 13 view items at each level and 31 UPF items pass; runs/excerpts/cluster_014_handoff.txt"

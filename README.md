@@ -152,8 +152,8 @@ from the database of record and the sign-off run on it, and
 `make handoff-check` compares the cluster's LEF, Liberty and netlist ports
 and reads the power intent against the layout. Nothing it builds is
 committed. "Mondulkiro-MXU integration notes" says what each view rests on.
-On run cluster_010 and tile run tile_010 both targets passed (13 view items
-at each level and 31 UPF items; runs/excerpts/cluster_010_handoff.txt).
+On runs tile_014 and cluster_014 both targets passed (13 view items at
+each level and 31 UPF items; runs/excerpts/cluster_014_handoff.txt).
 
 | view | cluster | tile |
 | --- | --- | --- |
